@@ -1,0 +1,49 @@
+{
+  "top": "ftc",
+  "files": [
+    "rtl/ftc_clock_gate.sv",
+    "rtl/ftc_clock_mux.sv",
+    "rtl/ftc_sync.sv",
+    "rtl/ftc_reset_sync.sv",
+    "rtl/ftc_buffer_ram.sv",
+    "rtl/ftc_buffer.sv",
+    "rtl/ftc_ingress.sv",
+    "rtl/ftc_reader.sv",
+    "rtl/ftc_slot_parser.sv",
+    "rtl/ftc_dict_bank.sv",
+    "rtl/ftc_conflict.sv",
+    "rtl/ftc_dictionary.sv",
+    "rtl/ftc_packer.sv",
+    "rtl/ftc_egress.sv",
+    "rtl/ftc_counters.sv",
+    "rtl/ftc_ring_node.sv",
+    "rtl/ftc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "cclk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "fclk", "period_ns": 0.9997, "target_ns": 0.9997},
+    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "sclk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "cclk_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "fclk_rst_n", "active": "low", "sync": true},
+    {"port": "rclk_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "ftc_tb",
+    "files": ["tb/ftc_model.sv", "tb/ftc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ftc_model.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_cycles_per_flit", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,498 @@
+Azogues-FTC interface
+=====================
+
+Azogues-FTC takes the 256-byte flits of one CXL link direction as 512-bit
+beats on ``fclk`` and writes a compressed trace of them as byte-aligned
+512-bit words on ``cclk``. This document gives everything that is seen at the
+ports and in the registers, and is written so that a testbench and a
+reference model can be built from it alone. The plan (``doc/plan.rst``)
+gives the implementation.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``cclk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - front-end clock, 1.0 GHz +/- 300 ppm, asynchronous to ``cclk``
+   * - ``rclk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz, asynchronous
+   * - ``sclk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz, used only when ``scan_mode`` is 1
+   * - ``cclk_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``fclk_rst_n``
+     - in
+     - 1
+     - async
+     - front-end reset, active low
+   * - ``rclk_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ing_valid``
+     - in
+     - 1
+     - ``fclk``
+     - a beat is present
+   * - ``ing_first``
+     - in
+     - 1
+     - ``fclk``
+     - the beat is beat 0 of a flit
+   * - ``ing_data``
+     - in
+     - 512
+     - ``fclk``
+     - beat data, flit byte ``64k+i`` of beat ``k`` on bits ``8i+7:8i``
+   * - ``egr_valid``
+     - out
+     - 1
+     - ``cclk``
+     - a trace word is offered
+   * - ``egr_ready``
+     - in
+     - 1
+     - ``cclk``
+     - the trace writer takes the word
+   * - ``egr_data``
+     - out
+     - 512
+     - ``cclk``
+     - trace word, record byte ``64w+i`` of word ``w`` on bits ``8i+7:8i``
+   * - ``egr_side``
+     - out
+     - 32
+     - ``cclk``
+     - side-band of the word (see below)
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_done``
+     - in
+     - 1 each
+     - ``rclk``
+     - ring word from the previous node
+   * - ``ring_in_addr``
+     - in
+     - 16
+     - ``rclk``
+     - ring address, bits 15:12 select the node
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``rclk``
+     - write data, or read data once done
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_done``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - as above
+     - ``rclk``
+     - ring word to the next node
+   * - ``ring_node_id``
+     - in
+     - 4
+     - static
+     - this node's number
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``sclk`` for every clock tree
+   * - ``scan_en``
+     - in
+     - 1
+     - ``sclk``
+     - 1 shifts the scan chains and opens every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - ``sclk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``sclk``
+     - chain outputs
+
+In functional operation ``scan_mode`` and ``scan_en`` are 0 and
+``ring_node_id`` does not change. The block has no other inputs.
+
+Flit format
+-----------
+
+A flit is 256 bytes in four beats. Beat ``k`` carries bytes ``64k`` to
+``64k+63``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 1
+     - flit header, byte 0 in header bits 7:0
+   * - 2 to 241
+     - fifteen 16-byte slots, slot ``s`` at bytes ``2+16s`` to ``17+16s``
+   * - 242 to 249
+     - CRC, not traced
+   * - 250 to 255
+     - FEC, not traced
+
+A slot is an 8-byte header field (slot bytes 0 to 7, the field's bit ``8i``
+is bit 0 of slot byte ``i``) and 8 other bytes (slot bytes 8 to 15). The low
+nibble of slot byte 0 is the slot's format code.
+
+Ingress
+-------
+
+A beat is taken at a rising edge of ``fclk`` with ``ing_valid`` high. The
+interface has no back-pressure. The beats of a flit need not be on
+consecutive cycles.
+
+- A beat with ``ing_first`` high starts a flit. The next three beats with
+  ``ing_first`` low are its beats 1 to 3.
+- A beat with ``ing_first`` low while no flit is open is discarded and not
+  counted.
+- A beat with ``ing_first`` high while a flit is open abandons the open flit,
+  which counts as dropped, and starts a new one.
+- A flit is accepted or dropped as a whole when its beat 0 arrives. It is
+  dropped when the buffer holds 15 flits that the core has not started to
+  read, or while the front end or the core is in reset or recovering from
+  one (see Resets).
+- Each dropped flit adds one to the dropped-flit counter, and one to the
+  drop mark of the next accepted flit, which saturates at 255.
+
+The buffer holds 16 flits. One of them may be in the core's read, so 15
+wait.
+
+Trace records
+-------------
+
+Each accepted flit gives one record, in arrival order. Nothing is reordered,
+merged or left out.
+
+Slot encoding
+~~~~~~~~~~~~~
+
+Each slot gives, in this order, a tag byte, the 8-byte field as a literal if
+the tag's hit bit is 0, and the slot's 8 other bytes. A record is the
+encodings of slots 0 to 14 in order, so it holds 135 (all hits) to 255 bytes
+(no hits). The flit header, CRC and FEC are not in the record.
+
+.. list-table:: Tag byte
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:5
+     - type: bank 0 to 5, 6 for a slot that is not compressed, 7 for a miss
+       whose bank already took two updates for this group
+   * - 4
+     - hit: 1 when the field is taken from the dictionary and left out
+   * - 3:0
+     - on a hit, the entry. On a miss of type 0 to 5, the entry that was
+       written. On type 7, the bank. On type 6, 0.
+
+Slot types
+~~~~~~~~~~
+
+The slot-type map (registers ``SLOT_MAP0`` and ``SLOT_MAP1``) gives each of
+the 16 format codes a value from 0 to 7. A value of 0 to 5 names a bank; 6 and
+7 mean that the slot is not compressed. A slot whose bank is disabled in
+``CONTROL`` is not compressed either. A slot that is not compressed gets tag
+``0xC0`` and its field as a literal, and neither reads nor changes any bank.
+
+Dictionary
+~~~~~~~~~~
+
+There are six banks. Each bank has ``ENTRIES`` entries (8 in this build; the
+block accepts 4 to 16), each a 64-bit field with a valid bit, and a
+replacement pointer from 0 to ``ENTRIES-1``. After a clear every valid bit
+and every pointer is 0.
+
+The slots of a flit are taken in four groups: group ``g`` holds slots ``4g``
+to ``4g+3`` (group 3 holds slots 12 to 14). The result is exactly that of
+this sequential rule, applied to each slot of a flit in slot order, with the
+update count of every bank set to 0 at the start of each group:
+
+1. If the slot is not compressed, emit tag ``0xC0``.
+2. Else, with bank ``b``: if a valid entry of ``b`` holds the field, emit a
+   hit on that entry (the lowest such entry; the rule never stores a field
+   twice in one bank).
+3. Else, if ``b`` has taken two updates in this group, emit type 7 with
+   ``b`` in bits 3:0. The bank does not change.
+4. Else write the field to entry ``p``, the bank's pointer, set its valid
+   bit, emit a miss on entry ``p``, set the pointer to ``(p+1) mod ENTRIES``
+   and count one update for ``b``.
+
+Outcomes that follow from the rule, where requests meet on one entry or
+bank:
+
+- Two slots of one group with one field in one bank: the first misses and
+  writes entry ``p``, the second hits entry ``p``.
+- A slot whose field was in an entry that an earlier slot, in its own group
+  or in an earlier group, overwrote: it misses, unless that earlier slot
+  wrote the same field.
+- A third miss to one bank in one group: type 7, and the field is sent as a
+  literal.
+- Two slots of different banks never interact.
+
+A decoder that keeps the same banks and applies the same rule to the tags
+rebuilds every field.
+
+Word packing
+~~~~~~~~~~~~
+
+A record starts on a new word. Record byte ``j`` goes to word ``j/64`` of the
+record, at bits ``8(j mod 64)+7 : 8(j mod 64)``. The last word of a record
+may be partial, and its bytes above the count are 0. A record takes 3 or 4
+words.
+
+.. list-table:: ``egr_side``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:16
+     - flit header, on every word of the record
+   * - 15
+     - record start, 1 on the record's first word
+   * - 14:8
+     - valid bytes in this word, 1 to 64
+   * - 7
+     - record end, 1 on the record's last word
+   * - 6
+     - on the last word: the dictionaries were cleared before this record
+   * - 5:0
+     - on the last word: flits dropped just before this record (the flit's
+       drop mark, saturated at 63)
+
+Bits 6:0 are 0 on every word but the last.
+
+Egress handshake
+~~~~~~~~~~~~~~~~
+
+A word moves at a rising edge of ``cclk`` with ``egr_valid`` and
+``egr_ready`` both high. While ``egr_valid`` is high and ``egr_ready`` low,
+``egr_valid``, ``egr_data`` and ``egr_side`` hold. The block raises
+``egr_valid`` whether or not ``egr_ready`` is high, so a trace writer may
+wait for ``egr_valid`` before it raises ``egr_ready``. While ``egr_ready`` is
+low the core goes on until its egress storage of 4 words is full, and the
+buffer then fills and drops whole flits.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``egr_ready`` high and flits waiting, one flit is taken every four
+``cclk`` cycles. The last word of a record leaves at most 15 ``cclk`` cycles
+after the cycle in which the core reads the flit's first beat from the
+buffer, when ``egr_ready`` stays high. A flit's beats are in the buffer at
+most 8 cycles of ``cclk`` after its beat 3 is taken, unless the core is
+busy.
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+An apply command (``COMMAND`` bit 0) takes effect between two flits. The
+first flit whose record starts after the change is encoded with the new
+slot-type map and bank enables and with every bank cleared before its first
+slot, and its record's last word has ``egr_side`` bit 6 set. Every earlier
+flit is encoded entirely with the old settings and banks. Which flit is the
+first depends on the crossing from ``rclk`` to ``cclk`` and is free within
+these rules. A ``cclk`` reset also clears the banks, so the first record
+after it has bit 6 set too.
+
+Register ring
+-------------
+
+The ring word is ``valid``, ``write``, ``done``, ``addr[15:0]`` and
+``data[31:0]``. At each rising edge of ``rclk`` the node registers the word
+from ``ring_in_*`` and drives it on ``ring_out_*`` one cycle later. When the
+word is valid, not done and ``addr[15:12]`` equals ``ring_node_id``, the node
+performs the access in that cycle: a write updates the register, a read puts
+the register's value on ``data``, and either sets ``done``. Every other word
+passes unchanged. An access to an offset that the table does not list sets
+``done``, writes nothing and reads 0. While ``rclk`` is in reset
+``ring_out_valid`` is 0 and ring words are lost.
+
+Offsets are ``addr[11:0]``, one 32-bit register each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x46544301
+     - block identity
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0x0000003F
+     - bits 5:0, bank ``b`` enabled; other bits read 0
+   * - 0x002
+     - ``SLOT_MAP0``
+     - RW
+     - 0x00DAC688
+     - bits ``3c+2:3c``, the value of format code ``c`` (0 to 7); bits 31:24 read 0
+   * - 0x003
+     - ``SLOT_MAP1``
+     - RW
+     - 0x00DB6DB6
+     - the same for format codes 8 to 15
+   * - 0x004
+     - ``COMMAND``
+     - W
+     -
+     - bit 0 apply ``CONTROL`` and the slot-type map; bit 1 take a counter
+       snapshot; reads 0
+   * - 0x005
+     - ``STATUS``
+     - R, bit 2 W1C
+     - see text
+     - bit 0 busy, bit 1 core in reset, bit 2 core reset seen
+   * - 0x008, 0x009
+     - ``HIT_LO``, ``HIT_HI``
+     - R
+     - 0
+     - snapshot of the hit counter, bits 31:0 and 47:32
+   * - 0x00A, 0x00B
+     - ``LITERAL_LO``, ``LITERAL_HI``
+     - R
+     - 0
+     - snapshot of the literal counter
+   * - 0x00C, 0x00D
+     - ``CONFLICT_LO``, ``CONFLICT_HI``
+     - R
+     - 0
+     - snapshot of the conflict counter
+   * - 0x00E, 0x00F
+     - ``DROP_LO``, ``DROP_HI``
+     - R
+     - 0
+     - snapshot of the dropped-flit counter
+
+The reset map gives format codes 0 to 5 banks 0 to 5 and the other codes 6.
+
+Commands and status
+~~~~~~~~~~~~~~~~~~~
+
+A write to ``COMMAND`` with bit 0 or bit 1 set while ``STATUS.busy`` is 0
+starts one transfer to the core and sets busy. Busy returns to 0 once the
+core has taken the command, within 10 ``rclk`` cycles while both clocks run.
+A command written while busy is 1 is ignored. Writes to ``CONTROL`` and the
+map are accepted at any time and reach the core only with the next apply
+command, which takes the values that they hold when it is written.
+
+- Apply: the core takes the new settings between two flits, as described
+  under Configuration changes.
+- Snapshot: the core copies the four counters in one ``cclk`` cycle, so the
+  snapshot counts every event up to one edge and none after it. While busy
+  is 1 the snapshot registers read 0. A snapshot with bit 0 also set is taken
+  in the cycle that the command reaches the core.
+
+``STATUS.core_in_reset`` (bit 1) is the core reset as seen on ``rclk``.
+``STATUS.core_reset_seen`` (bit 2) is set when a ``cclk`` reset is seen and
+stays set until a 1 is written to it. A command that reaches the core while
+it is in reset is taken without effect.
+
+Counters
+~~~~~~~~
+
+Four 48-bit counters on ``cclk``, which wrap and are cleared by a ``cclk``
+reset. Each slot of type 0 to 7 counts once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - hit
+     - slots with the hit bit set
+   * - literal
+     - slots whose field is sent as a literal (every slot without a hit)
+   * - conflict
+     - slots of type 7
+   * - dropped
+     - flits dropped at ingress, as counted under Ingress
+
+A flit dropped at ingress reaches the dropped counter within 8 ``cclk``
+cycles.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, active low, and is taken through a
+synchronizer of its own clock. Every clock must run while its reset is low.
+Each reset is low for at least its minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``fclk_rst_n``
+     - 40 ``fclk`` cycles
+   * - ``cclk_rst_n``
+     - 40 ``cclk`` cycles
+   * - ``rclk_rst_n``
+     - 8 ``rclk`` cycles
+
+The lengths are derived in the plan. The resets may be asserted in any order
+and at any time, alone or together.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``fclk_rst_n``
+     - Beats are dropped while it is low and until the buffer is
+       re-aligned. Flits not yet started by the core are discarded and not
+       counted. A flit that the core has started is traced in full. The drop
+       mark being collected is lost.
+   * - ``cclk_rst_n``
+     - ``egr_valid`` goes to 0 within 4 cycles of the reset going low, and the
+       words held in egress, the flit in the core and every waiting flit are
+       discarded. Flits arriving meanwhile are dropped. They count in the
+       next record's drop mark, and in the dropped-flit counter when they
+       are dropped more than 8 cycles after ``cclk_rst_n`` rises (earlier
+       ones may or may not count). Dictionaries, counters and the core settings return to their reset
+       values, and the next record has ``egr_side`` bit 6 set.
+   * - ``rclk_rst_n``
+     - The ring registers return to their reset values and a command in
+       flight is lost. The core keeps the settings that it was last given.
+
+Once a reset has ended, the block is back in service when it has
+re-aligned: the first beat 0 that arrives 64 cycles of ``fclk`` after both
+``fclk_rst_n`` and ``cclk_rst_n`` are high is accepted (buffer space
+permitting), and a ring access in the first ``rclk`` cycle after
+``rclk_rst_n`` ends is performed. ``egr_ready`` is taken in the first
+``cclk`` cycle after the reset ends.

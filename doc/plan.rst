@@ -1,0 +1,302 @@
+Azogues-FTC plan
+================
+
+Azogues-FTC compresses the CXL flit trace of one link direction. Flits arrive
+as 512-bit beats on ``fclk``, wait in a 16-flit buffer of eight two-clock
+SRAM macros, and are parsed, matched against six small dictionaries and
+packed into byte-aligned 512-bit trace words on ``cclk``. It is one flat
+ASAP7 block at 1.0 GHz with about 50,000 cells and eight
+``fakeregfile_64x64`` macros. What is seen at the ports and in the registers
+is specified in ``doc/interface.rst``. This document is the implementation
+plan: units, pipeline, clocks, resets, crossings, floorplan, clock trees and
+scan, with the main sizes and margins.
+
+Names
+-----
+
+The level and top module are ``ftc``. The modes are ``func`` (main) and
+``shift``. The clocks are ``cclk``, ``fclk``, ``rclk`` and ``sclk``, and the
+SDC clock of each has the port's name. The resets are ``cclk_rst_n``,
+``fclk_rst_n`` and ``rclk_rst_n``. The RTL parameter ``ENTRIES`` is the
+number of entries per dictionary bank.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``ftc``
+     -
+     - top: clock muxes, reset synchronizers, units
+   * - ``ftc_ingress``
+     - ``fclk``
+     - capture register at the pins, framing, write pointer, whole-flit
+       drop, drop mark, dropped-flit Gray count, writer side of the buffer
+       handshake
+   * - ``ftc_buffer``
+     - both
+     - eight ``ftc_buffer_ram``, one 64-bit lane each (macro ``k`` holds
+       beat bytes ``8k`` to ``8k+7``)
+   * - ``ftc_buffer_ram``
+     - both
+     - wrapper of one ``fakeregfile_64x64``
+   * - ``ftc_reader``
+     - ``cclk``
+     - pointer and flag synchronizers, read of whole flits, read stage
+       clock gate (which also clocks the macros' read side), beat register
+   * - ``ftc_slot_parser``
+     - ``cclk``
+     - realignment, slot type decode, header and drop mark to side-band,
+       flit-boundary switch of the settings
+   * - ``ftc_dictionary``
+     - ``cclk``
+     - six ``ftc_dict_bank`` and ``ftc_conflict``, compare and resolve
+       stages
+   * - ``ftc_dict_bank``
+     - ``cclk``
+     - ``ENTRIES`` fields with valid bits, replacement pointer, one clock
+       gate per entry, array compare for four lanes
+   * - ``ftc_conflict``
+     - ``cclk``
+     - lane-against-lane and lane-against-previous-group matches,
+       forwarding, update pick (two per bank), tags
+   * - ``ftc_packer``
+     - ``cclk``
+     - slot encodings, compaction, three-word accumulator, side-band
+   * - ``ftc_egress``
+     - ``cclk``
+     - four-word output FIFO, handshake, the core's advance signal
+   * - ``ftc_counters``
+     - ``cclk``
+     - four 48-bit counters, core side of the ring crossing, snapshot,
+       pending settings
+   * - ``ftc_ring_node``
+     - ``rclk``
+     - ring protocol, registers, ring side of the crossing
+   * - ``ftc_clock_gate``
+     -
+     - wrapper of the ASAP7 integrated clock gate, test enable on
+       ``scan_en``
+   * - ``ftc_clock_mux``
+     -
+     - functional clock or ``sclk`` by ``scan_mode``
+   * - ``ftc_sync``
+     -
+     - two-flop synchronizer
+   * - ``ftc_reset_sync``
+     -
+     - reset synchronizer, active-high synchronous reset out
+
+Every flop is reset synchronously, since no ASAP7 scan flop has an
+asynchronous reset, and only control state is reset. Data registers are not.
+
+Core pipeline
+-------------
+
+Every core stage is clocked through its own clock gate. The enable of each is
+``advance``, a registered signal from ``ftc_egress``, or the core reset, so a
+stall holds every stage and a stalled stage writes nothing twice. The
+macros' read clock pins sit behind the read stage's gate (design review R1).
+``advance`` is 1 while the egress FIFO will have room for one more word a
+cycle later, so a low ``egr_ready`` stalls the core only once the FIFO is
+full (second review, case 2).
+
+A flit is read when all four of its beats are in the buffer. Group ``g`` of
+a flit moves one stage per advancing cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - ``g``
+     - read address of beat ``g`` to the macros
+   * - ``g+1``
+     - beat ``g`` on the macro outputs
+   * - ``g+2``
+     - realign group ``g`` from beats ``g`` and ``g+1``, decode types,
+       register the lanes
+   * - ``g+3``
+     - compare the lanes against the bank entries, each other and group
+       ``g-1``
+   * - ``g+4``
+     - resolve hits, pick at most two updates per bank, write entries and
+       pointers
+   * - ``g+5`` and on
+     - compaction, accumulator, egress FIFO, one word per cycle
+
+The resolve stage closes in one cycle because the next group's resolve needs
+its pointers and entries. The next group was compared against the array
+before this group's writes, so resolve corrects its array hits by
+forwarding: an array hit on an entry that group ``g-1`` or an earlier lane
+overwrote is no hit unless the new field matches.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Lane vectors are flat, lane ``i`` in bits ``64i+63:64i`` (fields) or
+``3i+2:3i`` (types).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - reader, parser
+     - ``beat_valid``, ``beat_index[1:0]``, ``beat_data[511:0]``
+   * - parser, dictionary
+     - ``grp_valid``, ``grp_index[1:0]``, ``grp_cleared``,
+       ``grp_header[15:0]``, ``grp_drop[7:0]`` (valid with group 3),
+       ``lane_valid[3:0]``, ``lane_type[11:0]``, ``lane_field[255:0]``,
+       ``lane_other[255:0]``
+   * - dictionary, packer
+     - ``pk_valid``, ``pk_index[1:0]``, ``pk_cleared``, ``pk_header[15:0]``,
+       ``pk_drop[7:0]``, ``pk_lane_valid[3:0]``, ``pk_tag[31:0]``,
+       ``pk_field[255:0]``, ``pk_other[255:0]``
+   * - dictionary, counters
+     - ``cnt_valid``, ``cnt_hits[2:0]``, ``cnt_literals[2:0]``,
+       ``cnt_conflicts[2:0]``
+   * - packer, egress
+     - ``word_valid``, ``word_data[511:0]``, ``word_side[31:0]``
+   * - egress, every core stage
+     - ``advance``
+   * - counters, parser
+     - ``cfg_pending``, ``cfg_enable[5:0]``, ``cfg_map[47:0]``; back
+       ``cfg_taken``
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SDC period
+     - Domain
+   * - ``cclk``
+     - 1000 ps
+     - read side of the buffer, parser, dictionary, packer, egress, counters
+   * - ``fclk``
+     - 999.7 ps
+     - ingress, write side of the buffer
+   * - ``rclk``
+     - 10 ns
+     - ring node
+   * - ``sclk``
+     - 10 ns
+     - every tree in ``shift``
+
+Each tree starts at its own ``ftc_clock_mux``, which selects ``sclk`` when
+``scan_mode`` is 1. In ``func`` both ``scan_mode`` and ``scan_en`` are 0, and
+only the three functional clocks are defined. In ``shift`` both are 1 and
+only ``sclk`` is defined.
+
+Buffer handshake and resets
+---------------------------
+
+The write pointer ``wr`` and the read pointer ``rd`` are 5-bit counts of
+flits, crossed in Gray code. ``rd`` counts flits that the reader has
+started, so a flit being read is already behind ``rd``. The writer accepts a
+flit only while ``wr - rd`` is below 15, which keeps the slot of a flit being
+read out of the writer's reach.
+
+Each side has two flags, crossed by synchronizers:
+
+- ``hold``: the side is in reset or has not yet re-aligned after one.
+- ``halted``: the side has seen the other side's ``hold``, has no flit open
+  and starts none.
+
+Rules, for the writer (the reader's are the same with the roles swapped):
+
+1. A side starts no flit while its own ``hold`` or the other's synchronized
+   ``hold`` is 1. The writer then drops arriving flits.
+2. A side in ``hold`` steps its pointer by one count toward the other
+   side's synchronized pointer in each cycle in which the other side is
+   ``halted``. The reader does not step while the writer is in ``hold``, so
+   the writer leads when both are.
+3. A side leaves ``hold`` when its reset has ended, the other side is
+   ``halted`` and the two pointers are equal.
+
+No pointer ever moves by more than one count per cycle, in reset or not
+(design review R5), and pointers are never cleared. A writer reset with a
+flit open in the reader leaves that flit behind ``rd``, so it is traced in
+full and never overwritten (second review, case 3).
+
+The minimum reset lengths of the interface (40 cycles of ``fclk`` and of
+``cclk``) cover the 3-stage reset synchronizer, 1 cycle for the reset
+itself, 2 synchronizer stages each way for the flags and 16 pointer steps
+with 3 cycles of synchronizer latency, 34 cycles in all. A side
+re-aligns after its reset pin ends when the steps are not finished, so a
+shorter pulse is still safe. The ring's 8 ``rclk`` cycles cover its 3-stage
+reset synchronizer and 1 cycle to clear, with 4 to spare.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - ``fclk``
+     - ``cclk``
+     - write pointer (Gray), ``hold``, ``halted``
+     - synchronizer
+   * - ``cclk``
+     - ``fclk``
+     - read pointer (Gray), ``hold``, ``halted``
+     - synchronizer
+   * - ``fclk``
+     - ``cclk``
+     - dropped-flit count (Gray)
+     - synchronizer
+   * - ``fclk``
+     - ``cclk``
+     - beat data, inside the macros
+     - qualified by the write pointer
+   * - ``rclk``
+     - ``cclk``
+     - request toggle
+     - synchronizer
+   * - ``rclk``
+     - ``cclk``
+     - held command and settings
+     - qualified by the request toggle
+   * - ``cclk``
+     - ``rclk``
+     - acknowledge toggle, core reset flag
+     - synchronizer
+   * - ``cclk``
+     - ``rclk``
+     - counter snapshot, held
+     - qualified by the acknowledge toggle
+   * - each reset pin
+     - its domain
+     - reset
+     - reset synchronizer
+
+A toggle is a one-bit Gray count and follows the pointer rule: a side in
+reset sets its toggle to its synchronized copy of the other side's toggle,
+which ends a request without acting on it, and never clears it.
+
+The request and acknowledge toggles carry the ring's commands. The ring node
+holds the command and the settings stable from the request toggle's change
+until the acknowledge returns. The core side copies them when it sees the
+request toggle change, takes a snapshot if asked, keeps the settings as
+pending, and returns the acknowledge. The parser takes pending settings at
+the next flit boundary and marks that flit's first group ``cleared``. In the
+resolve stage the ``cleared`` group's compare results count as misses, and
+the edge that ends the cycle in which that group is in the compare stage
+clears every valid bit and pointer in place of the writes of the group in
+resolve (design review R4).
+
+Every crossing has ``set_max_delay -ignore_clock_latency`` of 900 ps from the
+launching registers to the first synchronizer stage or the held register,
+below both periods, and ``set_false_path -hold`` on the same pairs (design
+review R8).

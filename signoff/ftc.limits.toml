@@ -1,0 +1,71 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                      # twice the planned size
+
+[limits]
+ir_drop_pct = 3                     # per rail, static
+
+# CLOCKS
+[[timing.clock]]
+name = ["cclk"]
+modes = ["func"]
+period_ns = 1.0
+
+[[timing.clock]]
+name = ["fclk"]
+modes = ["func"]
+period_ns = 0.9997                  # 1.0 GHz + 300 ppm
+
+[[timing.clock]]
+name = ["rclk"]
+modes = ["func"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["sclk"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.010, 0.030]     # hold, setup
+
+# PORTS
+[[timing.port]]
+name = ["ing_*"]
+modes = ["func"]
+input_ns = [0.030, 0.450]
+
+[[timing.port]]
+name = ["egr_ready"]
+modes = ["func"]
+input_ns = [0.030, 0.450]
+
+[[timing.port]]
+name = ["egr_*"]
+modes = ["func"]
+output_ns = [-0.040, 0.450]         # the trace writer needs 40 ps of hold
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# LAYOUT
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+# GOALS
+[[goal]]
+figure = "bench_cycles_per_flit"    # one flit per four core cycles, 64 GB/s
+max = 4.0
