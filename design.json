@@ -21,29 +21,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "cclk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fclk", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "sclk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "cclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fclk",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "sclk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "cclk_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "cclk_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "fclk_rst_n", "active": "low", "sync": true},
-    {"port": "rclk_rst_n", "active": "low", "sync": true}
+    {
+      "port": "fclk_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rclk_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ftc_tb",
-    "files": ["tb/ftc_model.sv", "tb/ftc_tb.sv"],
+    "files": [
+      "tb/ftc_model.sv",
+      "tb/ftc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=conflict",
+      "+test=overflow",
+      "+test=ppm",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=reset_fclk",
+      "+test=reset_cclk",
+      "+test=reset_rclk",
+      "+test=reset_all",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ftc_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_cycles_per_flit", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_flit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -416,6 +416,8 @@ command, which takes the values that they hold when it is written.
   is 1 the snapshot registers read 0. A snapshot with bit 0 also set is taken
   in the cycle that the command reaches the core.
 
+A ``cclk`` reset clears the snapshot registers, and a read while
+``STATUS.core_in_reset`` is 1 may return any value.
 ``STATUS.core_in_reset`` (bit 1) is the core reset as seen on ``rclk``.
 ``STATUS.core_reset_seen`` (bit 2) is set when a ``cclk`` reset is seen and
 stays set until a 1 is written to it. A command that reaches the core while
@@ -487,8 +489,9 @@ What each reset does alone:
        ones may or may not count). Dictionaries, counters and the core settings return to their reset
        values, and the next record has ``egr_side`` bit 6 set.
    * - ``rclk_rst_n``
-     - The ring registers return to their reset values and a command in
-       flight is lost. The core keeps the settings that it was last given.
+     - The ring registers return to their reset values. A command in
+       flight may or may not take effect. The core keeps the settings that it
+       was last given.
 
 Once a reset has ended, the block is back in service when it has
 re-aligned: the first beat 0 that arrives 64 cycles of ``fclk`` after both

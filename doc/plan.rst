@@ -221,8 +221,14 @@ Rules, for the writer (the reader's are the same with the roles swapped):
 3. A side leaves ``hold`` when its reset has ended, the other side is
    ``halted`` and the two pointers are equal.
 
-No pointer ever moves by more than one count per cycle, in reset or not
-(design review R5), and pointers are never cleared. A writer reset with a
+4. A side in reset sets its pointer to zero while the other side's
+   synchronized ``hold`` is 1. Neither side compares pointers then, and the
+   side that leaves ``hold`` last aligns its pointer to the other's by
+   steps, so a reset of both sides gives known pointers in a four-state
+   simulation.
+
+Apart from rule 4, no pointer moves by more than one count per cycle, in
+reset or not (design review R5). A writer reset with a
 flit open in the reader leaves that flit behind ``rd``, so it is traced in
 full and never overwritten (second review, case 3).
 
@@ -262,7 +268,7 @@ Crossings
      - qualified by the write pointer
    * - ``rclk``
      - ``cclk``
-     - request toggle
+     - request toggle, ring reset flag
      - synchronizer
    * - ``rclk``
      - ``cclk``
@@ -283,7 +289,10 @@ Crossings
 
 A toggle is a one-bit Gray count and follows the pointer rule: a side in
 reset sets its toggle to its synchronized copy of the other side's toggle,
-which ends a request without acting on it, and never clears it.
+which ends a request without acting on it. Only while the other side is in
+reset too (its reset flag, synchronized) does it set the toggle to 0. The
+dropped-flit Gray count is held through an ``fclk`` reset and set to zero
+only while the core holds as well.
 
 The request and acknowledge toggles carry the ring's commands. The ring node
 holds the command and the settings stable from the request toggle's change

@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+SYNTH_DIR := $(abspath $(BUILD))/synth
+PNR_DIR := $(abspath $(BUILD))/pnr
+STAMPS := $(BUILD)/stamps
+ENTRIES ?= 8
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-cases equivalence early clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a step's inputs and is rewritten only when they
+# change, so a step runs again only when the content of an input changed.
+# $(1): stamp, $(2): input files, $(3): settings that are no files
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1)) changed"; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(STAMPS)/synth: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),ENTRIES=$(ENTRIES))
+
+$(SYNTH_DIR)/ftc.v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)/reports
+	$(call synthesize,$(SYNTH_DIR),$(ENTRIES),0) > $(SYNTH_DIR)/synth.log 2>&1
+	$(call synthesize,$(SYNTH_DIR),$(ENTRIES),1) > $(SYNTH_DIR)/by_unit.log 2>&1
+	@cat $(SYNTH_DIR)/reports/cells_by_unit.txt $(SYNTH_DIR)/reports/cells.txt
+
+synth: $(SYNTH_DIR)/ftc.v
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own. A stage
+# waits for its inputs, but only their stamp decides whether it runs.
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk
+script_of = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
+
+define layout_stage
+$(STAMPS)/$(1): $(2) FORCE
+	$$(call stamp,$$@,$(2) $(call script_of,$(1)) $(FLOW_COMMON) $(3),)
+
+$(PNR_DIR)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(PNR_DIR)/logs
+	$$(call layout,$(call script_of,$(1)),$(PNR_DIR)/logs/$(1).log) > /dev/null
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_DIR)/ftc.v,))
+$(eval $(call layout_stage,2_pins,$(PNR_DIR)/1_floorplan.odb,))
+$(eval $(call layout_stage,3_macros,$(PNR_DIR)/2_pins.odb,))
+$(eval $(call layout_stage,4_taps,$(PNR_DIR)/3_macros.odb,))
+$(eval $(call layout_stage,5_pdn,$(PNR_DIR)/4_taps.odb,))
+$(eval $(call layout_stage,6_scan_swap,$(PNR_DIR)/5_pdn.odb,))
+$(eval $(call layout_stage,7_global_place,$(PNR_DIR)/6_scan_swap.odb,constraints/flow.sdc constraints/func.sdc))
+$(eval $(call layout_stage,8_scan_stitch,$(PNR_DIR)/7_global_place.odb,constraints/flow.sdc constraints/func.sdc))
+$(eval $(call layout_stage,9_detail_place,$(PNR_DIR)/8_scan_stitch.odb,constraints/flow.sdc constraints/func.sdc))
+
+$(STAMPS)/report: $(PNR_DIR)/9_detail_place.odb FORCE
+	$(call stamp,$@,$< flow/report.tcl constraints/func.sdc $(FLOW_COMMON),)
+
+$(PNR_DIR)/placed.def: $(STAMPS)/report
+	$(call layout,flow/report.tcl,$(PNR_DIR)/logs/report.log) > /dev/null
+
+# Every clock pin must see sclk in shift, by sign-off's timer.
+OPENROAD ?= openroad
+shift_clocks = env PNR_DIR=$(PNR_DIR) $(1) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(2) \
+	flow/check_shift_clocks.tcl > /dev/null
+$(STAMPS)/shift_clocks: $(PNR_DIR)/placed.def FORCE
+	$(call stamp,$@,$< flow/check_shift_clocks.tcl constraints/shift.sdc $(FLOW_COMMON),)
+
+$(PNR_DIR)/reports/shift_clocks_shift.txt: $(STAMPS)/shift_clocks
+	$(call shift_clocks,,$(PNR_DIR)/logs/shift_clocks.log)
+
+floorplan: $(PNR_DIR)/5_pdn.odb
+place: $(PNR_DIR)/placed.def $(PNR_DIR)/reports/shift_clocks_shift.txt
+
+# CI
+# The flow through placement, with its own checks, and the floorplan check.
+ci-flow: place check-floorplan check-cases
+
+check-floorplan: $(PNR_DIR)/placed.def
+	$(call layout,scripts/check_floorplan.tcl,$(PNR_DIR)/logs/check_floorplan.log) > /dev/null
+
+# Each check must fail on its bad case, with its own message; a crash does not count.
+# $(1): command, $(2): log, $(3): the message that the check must print
+expect_failure = if $(1) > /dev/null 2>&1; then echo "$(2): a bad case passed"; exit 1; fi; \
+	grep -q "$(3)" $(2) || { echo "$(2): failed without the message '$(3)'"; exit 1; }
+CASE_LOG = $(PNR_DIR)/logs/case_$(1).log
+
+check-cases: $(PNR_DIR)/placed.def
+	@$(call expect_failure,env CHECK_CASE=tests/cases/ingress_pin_north.tcl \
+		$(call layout,scripts/check_floorplan.tcl,$(call CASE_LOG,ingress_pin_north)),$(call CASE_LOG,ingress_pin_north),is on the north edge)
+	@$(call expect_failure,$(call shift_clocks,SHIFT_SDC=tests/cases/shift_scan_en_at_port.sdc,$(call CASE_LOG,shift_scan_en_at_port)),$(call CASE_LOG,shift_scan_en_at_port),no sclk edge in shift)
+	@$(call expect_failure,env CASE=tests/cases/macro_overlap.tcl \
+		$(call layout,flow/check_case.tcl,$(call CASE_LOG,macro_overlap)),$(call CASE_LOG,macro_overlap),overlaps)
+	@$(call expect_failure,env CASE=tests/cases/supply_pin_open.tcl \
+		$(call layout,flow/check_case.tcl,$(call CASE_LOG,supply_pin_open)),$(call CASE_LOG,supply_pin_open),has no POWER net)
+	@$(call expect_failure,env CASE=tests/cases/nothing.tcl CASE_SDC=tests/cases/name_matches_nothing.sdc \
+		$(call layout,flow/check_case.tcl,$(call CASE_LOG,name_matches_nothing)),$(call CASE_LOG,name_matches_nothing),matches nothing)
+	@$(call expect_failure,env CASE=tests/cases/nothing.tcl CASE_SDC=tests/cases/output_without_delay.sdc \
+		$(call layout,flow/check_case.tcl,$(call CASE_LOG,output_without_delay)),$(call CASE_LOG,output_without_delay),check_setup is not clean)
+	@echo "6 bad cases failed as they must"
+
+# EQUIVALENCE
+# The last netlist of the CI flow, with the chains stitched and scan held off,
+# against the RTL.
+EQ_DIR := $(abspath $(BUILD))/equivalence
+equivalence: $(PNR_DIR)/placed.def
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call equivalence_netlist,$(EQ_DIR))
+	cp -r $(SYNTH_DIR)/stages $$(realpath $(EQ_DIR))/in/stages
+	$(call equivalence,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -30 $(EQ_DIR)/run.log; exit 1; }
+	@tail -5 $(EQ_DIR)/run.log
+
+early: $(PNR_DIR)/placed.def
+	signoff run signoff/ftc.toml --early $(PNR_DIR)/placed.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(STAMPS)

@@ -1,0 +1,84 @@
+# RUN
+set flow(threads) 8
+set flow(top) ftc
+set flow(platform) $::env(FLOW_HOME)/platforms/asap7
+set flow(build) [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set flow(netlist) [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/ftc.v"}]
+set flow(sdc) constraints/flow.sdc
+
+# LIBRARIES
+# The slow corner times placement. The macro has a typical view only.
+set flow(vts) {R L SL}
+set flow(tech_lef) $flow(platform)/lef/asap7_tech_1x_201209.lef
+set flow(cell_lefs) [lmap vt $flow(vts) { string cat $flow(platform)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set flow(macro) fakeregfile_64x64
+set flow(macro_lef) $flow(platform)/lef/$flow(macro).lef
+set flow(macro_lib) $flow(platform)/lib/NLDM/$flow(macro).lib
+set flow(libs) {}
+foreach vt $flow(vts) {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend flow(libs) {*}[glob $flow(platform)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+    }
+}
+lappend flow(libs) $flow(macro_lib)
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* ICGx*DC*}
+
+# FLOORPLAN
+set flow(utilization) 0.53
+set flow(aspect) 2.0
+set flow(core_space) 2.16
+set flow(site) asap7sc7p5t
+
+# PINS
+set flow(pin_layer) M5
+set flow(pin_width) 0.024
+set flow(pin_depth) 0.384
+set flow(pin_tracks) 2
+
+# MACROS
+set flow(macro_halo) 1.08
+set flow(hold_buffers_per_pin) 5
+set flow(hold_buffer) BUFx2_ASAP7_75t_R
+set flow(channel_density) 0.5
+set flow(channel_min) 10.8
+set flow(ingress_instances) {u_ingress.*}
+set flow(ingress_band_density) 0.5
+set flow(ingress_band_min) 5.4
+set flow(macro_grid_y) 2.16
+
+# POWER
+set flow(rail_width) 0.018
+set flow(m5_width) 0.12
+set flow(m5_spacing) 0.072
+set flow(m5_pitch) 5.4
+set flow(m5_offset) 0.3
+set flow(m6_width) 0.288
+set flow(m6_spacing) 0.096
+set flow(m6_pitch) 5.4
+set flow(m6_offset) 0.513
+set flow(m7_width) 0.544
+set flow(m7_spacing) 0.32
+set flow(m7_pitch) 10.8
+set flow(m7_offset) 2.0
+set flow(v6_cut_pitch) 0.078
+set flow(macro_m5_pitch) 2.7
+set flow(macro_m5_offset) 0.5
+
+# TAPS
+set flow(tap_cell) TAPCELL_ASAP7_75t_R
+set flow(tap_distance) 20
+set flow(tap_reach) 30
+
+# SCAN
+set flow(chains) 16
+set flow(chain_balance) 0.10
+set flow(scan_twin) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set flow(lockup) DLLx1_ASAP7_75t_R
+set flow(scan_en_fanout) 24
+
+# PLACEMENT
+set flow(min_layer) M2
+set flow(max_layer) M7
+set flow(clock_min_layer) M4
+set flow(place_density) 0.60
+set flow(report_paths) 20
