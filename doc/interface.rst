@@ -330,8 +330,10 @@ The ring word is ``valid``, ``write``, ``done``, ``addr[15:0]`` and
 from ``ring_in_*`` and drives it on ``ring_out_*`` one cycle later. When the
 word is valid, not done and ``addr[15:12]`` equals ``ring_node_id``, the node
 performs the access in that cycle: a write updates the register, a read puts
-the register's value on ``data``, and either sets ``done``. Every other word
-passes unchanged. An access to an offset that the table does not list sets
+the register's value on ``data``, and either sets ``done``. Every other
+valid word passes unchanged. After a cycle with ``ring_in_valid`` low,
+``ring_out_valid`` is 0 and the other ``ring_out_*`` fields keep their last
+values. An access to an offset that the table does not list sets
 ``done``, writes nothing and reads 0. While ``rclk`` is in reset
 ``ring_out_valid`` is 0 and ring words are lost.
 
@@ -417,10 +419,12 @@ command, which takes the values that they hold when it is written.
   in the cycle that the command reaches the core.
 
 A ``cclk`` reset clears the snapshot registers, and a read while
-``STATUS.core_in_reset`` is 1 may return any value.
+``STATUS.core_in_reset`` is 1 may return any value. After an ``rclk`` reset
+the snapshot registers read 0 until the next snapshot.
 ``STATUS.core_in_reset`` (bit 1) is the core reset as seen on ``rclk``.
-``STATUS.core_reset_seen`` (bit 2) is set when a ``cclk`` reset is seen and
-stays set until a 1 is written to it. A command that reaches the core while
+``STATUS.core_reset_seen`` (bit 2) is set when a ``cclk`` reset is seen, reads
+1 while bit 1 is 1, and otherwise stays set until a 1 is written to it. An
+``rclk`` reset does not clear it. A command that reaches the core while
 it is in reset is taken without effect.
 
 Counters
@@ -476,10 +480,12 @@ What each reset does alone:
    * - Reset
      - Effect
    * - ``fclk_rst_n``
-     - Beats are dropped while it is low and until the buffer is
-       re-aligned. Flits not yet started by the core are discarded and not
-       counted. A flit that the core has started is traced in full. The drop
-       mark being collected is lost.
+     - Beats are ignored while it is low, and flits are refused until the
+       buffer is re-aligned. Flits not yet started by the core are discarded
+       and not counted, and so is a flit being written. A flit that the core
+       has started is traced in full. The drop mark being collected is lost.
+       Flits refused while re-aligning count in the next record's drop mark,
+       and may or may not count in the dropped-flit counter.
    * - ``cclk_rst_n``
      - ``egr_valid`` goes to 0 within 4 cycles of the reset going low, and the
        words held in egress, the flit in the core and every waiting flit are
@@ -493,9 +499,12 @@ What each reset does alone:
        flight may or may not take effect. The core keeps the settings that it
        was last given.
 
+Each reset pin passes a three-stage synchronizer, so the logic behind it
+leaves reset at the third rising edge of its clock after the pin rises.
 Once a reset has ended, the block is back in service when it has
 re-aligned: the first beat 0 that arrives 64 cycles of ``fclk`` after both
 ``fclk_rst_n`` and ``cclk_rst_n`` are high is accepted (buffer space
-permitting), and a ring access in the first ``rclk`` cycle after
-``rclk_rst_n`` ends is performed. ``egr_ready`` is taken in the first
-``cclk`` cycle after the reset ends.
+permitting), the ring word registered at the fourth rising edge of ``rclk``
+after ``rclk_rst_n`` rises, and every later one, is handled normally, and
+``egr_ready`` is taken from the fourth rising edge of ``cclk`` after
+``cclk_rst_n`` rises.

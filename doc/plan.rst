@@ -207,38 +207,64 @@ read out of the writer's reach.
 Each side has two flags, crossed by synchronizers:
 
 - ``hold``: the side is in reset or has not yet re-aligned after one.
-- ``halted``: the side has seen the other side's ``hold``, has no flit open
-  and starts none.
+- ``halted``: the side has seen the other side's ``hold`` and starts no flit.
+  The writer abandons a flit that it is writing, uncounted. The reader is
+  halted even with a flit half-read, because that flit is already behind
+  ``rd``.
 
 Rules, for the writer (the reader's are the same with the roles swapped):
 
 1. A side starts no flit while its own ``hold`` or the other's synchronized
-   ``hold`` is 1. The writer then drops arriving flits.
-2. A side in ``hold`` steps its pointer by one count toward the other
-   side's synchronized pointer in each cycle in which the other side is
-   ``halted``. The reader does not step while the writer is in ``hold``, so
-   the writer leads when both are.
-3. A side leaves ``hold`` when its reset has ended, the other side is
+   ``hold`` is 1. The writer then refuses arriving flits and counts them in
+   the drop mark.
+2. A side in reset raises ``hold`` once the other side's synchronized
+   ``halted`` has fallen, or after 8 cycles of reset. A stale ``halted`` from
+   the previous reset is then never taken for an answer to this one, and a
+   four-state start still resolves.
+3. A side in ``hold`` steps its pointer by one count toward the other
+   side's synchronized pointer, the shorter way round, at most every second
+   cycle and only while the other side is ``halted``. At 300 ppm the other
+   clock can be faster, and a step every cycle could then move the
+   synchronized copy by two counts between samples. The reader does not
+   step while the writer holds, so the writer leads when both do.
+4. A side leaves ``hold`` when its reset has ended, the other side is
    ``halted`` and the two pointers are equal.
+5. A side in reset sets its pointer to zero (the writer also its dropped-flit
+   count) only while the other side both holds and is halted. Neither side
+   compares pointers then, and the side that leaves ``hold`` last aligns its
+   pointer to the other's by steps, so a reset of both sides gives known
+   pointers in a four-state simulation. The counters ignore dropped-flit
+   count changes while the writer holds and for 3 cycles after, so this
+   clear never counts.
 
-4. A side in reset sets its pointer to zero while the other side's
-   synchronized ``hold`` is 1. Neither side compares pointers then, and the
-   side that leaves ``hold`` last aligns its pointer to the other's by
-   steps, so a reset of both sides gives known pointers in a four-state
-   simulation.
+Apart from rule 5, no pointer moves by more than one count per cycle, in
+reset or not (design review R5). A writer reset with a flit open in the
+reader leaves that flit behind ``rd``, so it is traced in full and never
+overwritten (second review, case 3).
 
-Apart from rule 4, no pointer moves by more than one count per cycle, in
-reset or not (design review R5). A writer reset with a
-flit open in the reader leaves that flit behind ``rd``, so it is traced in
-full and never overwritten (second review, case 3).
+Reset lengths
+~~~~~~~~~~~~~
 
-The minimum reset lengths of the interface (40 cycles of ``fclk`` and of
-``cclk``) cover the 3-stage reset synchronizer, 1 cycle for the reset
-itself, 2 synchronizer stages each way for the flags and 16 pointer steps
-with 3 cycles of synchronizer latency, 34 cycles in all. A side
-re-aligns after its reset pin ends when the steps are not finished, so a
-shorter pulse is still safe. The ring's 8 ``rclk`` cycles cover its 3-stage
-reset synchronizer and 1 cycle to clear, with 4 to spare.
+A reset must be long enough for the three-stage synchronizer to pass it and
+for one cycle of reset to clear every register behind it, 4 cycles of its
+own clock. The buffer's re-alignment does not need the pin: a side holds
+after its reset ends until the steps are done, so a shorter pulse is still
+safe. We set the minimum lengths of the interface with a margin over that.
+
+- ``fclk_rst_n`` and ``cclk_rst_n``: 40 cycles, 10 times the 4 that the
+  synchronizer and the clear need. It also covers the handshake of a reset
+  alone (2 synchronizer stages each way for ``hold`` and ``halted``, 1 cycle
+  to answer, 16 steps at one every second cycle with 3 cycles of pointer
+  latency, about 42 cycles) in most cases, so the front end is back soon
+  after the pin.
+- ``rclk_rst_n``: 8 cycles, 4 for the synchronizer and the clear, and 4 for
+  the toggle handshake with the core (2 synchronizer stages and 1 cycle to
+  answer).
+
+When both resets overlap, both sides step and hand over, which takes
+longer than a reset alone. The interface gives 64 ``fclk`` cycles after both
+pins rise, and the testbench's reset runs send a beat 0 at that point and
+check that it is traced.
 
 Crossings
 ---------
