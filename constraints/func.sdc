@@ -87,6 +87,9 @@ crossing fclk [get_cells u_ingress.drop_gray*] [get_cells u_counters.drop_sync.s
 # request toggle, rclk to cclk
 crossing rclk [get_cells u_ring.cmd_toggle*] [get_cells u_counters.toggle_sync.stage1*]
 
+# ring reset flag, rclk to cclk
+crossing rclk [get_cells u_ring.ring_in_reset*] [get_cells u_counters.ring_reset_sync.stage1*]
+
 # held command and settings, rclk to cclk, taken while the request toggle differs
 crossing rclk [get_cells {u_ring.cmd_apply* u_ring.cmd_snapshot* u_ring.cmd_enable* u_ring.cmd_map*}] \
     [concat [get_cells {u_counters.cfg_pending* u_counters.cfg_enable* u_counters.cfg_map*}] \

@@ -225,7 +225,7 @@ the 16 format codes a value from 0 to 7. A value of 0 to 5 names a bank; 6 and
 Dictionary
 ~~~~~~~~~~
 
-There are six banks. Each bank has ``ENTRIES`` entries (8 in this build; the
+There are six banks. Each bank has ``ENTRIES`` entries (5 in this build; the
 block accepts 4 to 16), each a 64-bit field with a valid bit, and a
 replacement pointer from 0 to ``ENTRIES-1``. After a clear every valid bit
 and every pointer is 0.

@@ -1,6 +1,6 @@
 // CXL flit trace compressor for one link direction.
 module ftc #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 5
 ) (
   input  logic         cclk,
   input  logic         fclk,
@@ -129,6 +129,7 @@ module ftc #(
   logic [1:0]   beat_index;
   logic [511:0] beat_data;
   logic         first_read;
+  logic         writer_hold_sync;
 
   ftc_buffer u_buffer (
     .write_clk     (front_clk),
@@ -142,22 +143,23 @@ module ftc #(
   );
 
   ftc_reader u_reader (
-    .clk             (core_clk),
-    .rst             (core_rst),
-    .scan_en         (scan_en),
-    .advance         (advance),
-    .wr_gray         (wr_gray),
-    .writer_hold     (writer_hold),
-    .writer_halted   (writer_halted),
-    .rd_gray         (rd_gray),
-    .reader_hold     (reader_hold),
-    .reader_halted   (reader_halted),
-    .read_clk        (read_clk),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
-    .beat_valid      (beat_valid),
-    .beat_index      (beat_index),
-    .first_beat_read (first_read)
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .advance          (advance),
+    .wr_gray          (wr_gray),
+    .writer_hold      (writer_hold),
+    .writer_halted    (writer_halted),
+    .rd_gray          (rd_gray),
+    .reader_hold      (reader_hold),
+    .reader_halted    (reader_halted),
+    .read_clk         (read_clk),
+    .read_enable      (read_enable),
+    .read_address     (read_address),
+    .beat_valid       (beat_valid),
+    .beat_index       (beat_index),
+    .first_beat_read  (first_read),
+    .writer_hold_sync (writer_hold_sync)
   );
 
   logic         cfg_pending;
@@ -303,6 +305,7 @@ module ftc #(
     .cnt_literals  (cnt_literals),
     .cnt_conflicts (cnt_conflicts),
     .drop_gray     (drop_gray),
+    .writer_hold   (writer_hold_sync),
     .cmd_toggle    (cmd_toggle),
     .cmd_apply     (cmd_apply),
     .cmd_snapshot  (cmd_snapshot),
@@ -317,7 +320,8 @@ module ftc #(
     .cfg_pending   (cfg_pending),
     .cfg_enable    (cfg_enable),
     .cfg_map       (cfg_map),
-    .core_in_reset (core_in_reset)
+    .core_in_reset (core_in_reset),
+    .ring_in_reset (ring_in_reset)
   );
 
   ftc_ring_node u_ring (

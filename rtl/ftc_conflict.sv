@@ -36,6 +36,18 @@ module ftc_conflict #(
   output logic [383:0] bank_data_second
 );
 
+  // ASSERTION ARMING
+  // The checks start one cycle after the first reset edge, so that no check
+  // sees the power-up state. Only the checks read these flags.
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    armed <= reset_seen;
+  end
+
   // Bit of lane pair (later, earlier)
   function automatic int pair_index(input int later, input int earlier);
     return later * (later - 1) / 2 + earlier;
@@ -142,9 +154,9 @@ module ftc_conflict #(
       end
     end
 
-    start_sources_exclusive : assert property (@(posedge clk) disable iff (rst) !(forward & resolve_array_hit[lane] & ~stale));
+    start_sources_exclusive : assert property (@(posedge clk) disable iff (rst || !armed) !(forward & resolve_array_hit[lane] & ~stale));
 
-    forward_single : assert property (@(posedge clk) disable iff (rst) $onehot0(forward_select));
+    forward_single : assert property (@(posedge clk) disable iff (rst || !armed) $onehot0(forward_select));
   end
 
   // RESOLVE: FIRST AND SECOND WRITER OF EACH BANK
@@ -306,11 +318,11 @@ module ftc_conflict #(
       end
     end
 
-    at_most_two_updates : assert property (@(posedge clk) disable iff (rst) $countones(first | second) <= 2);
+    at_most_two_updates : assert property (@(posedge clk) disable iff (rst || !armed) $countones(first | second) <= 2);
 
-    one_update_each : assert property (@(posedge clk) disable iff (rst) $onehot0(first) & $onehot0(second));
+    one_update_each : assert property (@(posedge clk) disable iff (rst || !armed) $onehot0(first) & $onehot0(second));
 
-    shallow_enables_agree : assert property (@(posedge clk) disable iff (rst) (bank_write_first[bank] == |first) & (bank_write_second[bank] == |second));
+    shallow_enables_agree : assert property (@(posedge clk) disable iff (rst || !armed) (bank_write_first[bank] == |first) & (bank_write_second[bank] == |second));
   end
 
   // RECORD REGISTERS

@@ -8,8 +8,9 @@ module ftc_counters (
   input  logic [2:0]  cnt_hits,
   input  logic [2:0]  cnt_literals,
   input  logic [2:0]  cnt_conflicts,
-  input  logic [5:0]  drop_gray,
-  input  logic        cmd_toggle,
+  input  logic [5:0]  drop_gray,          // fclk domain
+  input  logic        writer_hold,        // synchronized by the reader
+  input  logic        cmd_toggle,         // rclk domain
   input  logic        cmd_apply,
   input  logic        cmd_snapshot,
   input  logic [5:0]  cmd_enable,
@@ -23,7 +24,8 @@ module ftc_counters (
   output logic        cfg_pending,
   output logic [5:0]  cfg_enable,
   output logic [47:0] cfg_map,
-  output logic        core_in_reset
+  output logic        core_in_reset,
+  input  logic        ring_in_reset       // rclk domain
 );
 
   localparam int HIT = 0;
@@ -36,12 +38,19 @@ module ftc_counters (
   // SYNCHRONIZERS
 
   logic       toggle_seen;
+  logic       ring_reset_seen;
   logic [5:0] drop_seen;
 
   ftc_sync #(.WIDTH(1)) toggle_sync (
     .clk (clk),
     .d   (cmd_toggle),
     .q   (toggle_seen)
+  );
+
+  ftc_sync #(.WIDTH(1)) ring_reset_sync (
+    .clk (clk),
+    .d   (ring_in_reset),
+    .q   (ring_reset_seen)
   );
 
   ftc_sync #(.WIDTH(6)) drop_sync (
@@ -56,11 +65,32 @@ module ftc_counters (
   logic [5:0] drop_previous;
   logic [5:0] drop_delta;                     // flits dropped in the last cycle
   logic       drop_clock;
+  logic [2:0] hold_history;                   // writer hold in the last three cycles
+  logic       drop_ignored;
+  logic       guard_clock;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 6; bit_index++)
       drop_binary[bit_index] = ^(drop_seen >> bit_index);
   end
+
+  // The writer clears its count in reset while the core holds, and the
+  // clear can arrive here after the core's own reset has ended. The writer
+  // holds through every clear and at least one cycle more, so a change of
+  // the count is taken without counting while its hold is seen and for three
+  // cycles after. The history also shifts in reset, so a hold that ends
+  // during a core reset still guards the cycles after it.
+  assign drop_ignored = writer_hold | (hold_history != 3'd0);
+
+  ftc_clock_gate guard_gate (
+    .clk         (clk),
+    .enable      (drop_ignored | rst),
+    .test_enable (scan_en),
+    .gclk        (guard_clock)
+  );
+
+  always_ff @(posedge guard_clock)
+    hold_history <= {hold_history[1:0], writer_hold};
 
   ftc_clock_gate drop_gate (
     .clk         (clk),
@@ -71,7 +101,7 @@ module ftc_counters (
 
   always_ff @(posedge drop_clock) begin
     drop_previous <= drop_binary;
-    if (rst)
+    if (rst | drop_ignored)
       drop_delta <= 6'd0;
     else
       drop_delta <= drop_binary - drop_previous;
@@ -147,9 +177,13 @@ module ftc_counters (
   );
 
   // The acknowledge follows the request in reset too, so a request that
-  // meets a reset ends without effect and the toggle never jumps.
+  // meets a reset ends without effect. It is cleared only while the ring is
+  // in reset as well, when the ring clears its request toggle too.
   always_ff @(posedge command_clock) begin
-    ack_toggle <= toggle_seen;
+    if (rst)
+      ack_toggle <= toggle_seen & ~ring_reset_seen;
+    else
+      ack_toggle <= toggle_seen;
     if (rst) begin
       cfg_pending <= 1'b0;
       cfg_enable <= DEFAULT_ENABLE;

@@ -16,6 +16,18 @@ module ftc_dict_bank #(
   output logic [3:0]             pointer
 );
 
+  // ASSERTION ARMING
+  // The checks start one cycle after the first reset edge, so that no check
+  // sees the power-up state. Only the checks read these flags.
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    armed <= reset_seen;
+  end
+
   // POINTER
 
   logic [3:0] pointer_plus_one;
@@ -84,15 +96,15 @@ module ftc_dict_bank #(
 
   // ASSERTIONS
 
-  pointer_in_range : assert property (@(posedge clk) disable iff (rst) {1'b0, pointer} < 5'(ENTRIES));
+  pointer_in_range : assert property (@(posedge clk) disable iff (rst || !armed) {1'b0, pointer} < 5'(ENTRIES));
 
-  second_write_follows_first : assert property (@(posedge clk) disable iff (rst) advance & write_second |-> write_first);
+  second_write_follows_first : assert property (@(posedge clk) disable iff (rst || !armed) advance & write_second |-> write_first);
 
-  at_most_two_writes : assert property (@(posedge clk) disable iff (rst) $countones(entry_write) <= 2);
+  at_most_two_writes : assert property (@(posedge clk) disable iff (rst || !armed) $countones(entry_write) <= 2);
 
   for (genvar low = 0; low < ENTRIES; low++) begin : gen_unique_low
     for (genvar high = low + 1; high < ENTRIES; high++) begin : gen_unique_high
-      field_unique : assert property (@(posedge clk) disable iff (rst) !(valid[low] & valid[high] & (field[low] == field[high])));
+      field_unique : assert property (@(posedge clk) disable iff (rst || !armed) !(valid[low] & valid[high] & (field[low] == field[high])));
     end
   end
 

@@ -36,6 +36,18 @@ module ftc_dictionary #(
   output logic [2:0]   cnt_conflicts
 );
 
+  // ASSERTION ARMING
+  // The checks start one cycle after the first reset edge, so that no check
+  // sees the power-up state. Only the checks read these flags.
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    armed <= reset_seen;
+  end
+
   // COMPARE: LANE BANKS
 
   logic [23:0] compare_bank;
@@ -120,7 +132,7 @@ module ftc_dictionary #(
     assign array_hit[lane] = ~grp_cleared & |lane_match;
     assign array_distance[4*lane +: 4] = {4{~grp_cleared}} & distance;
 
-    array_hit_single : assert property (@(posedge clk) disable iff (rst) $onehot0(lane_match));
+    array_hit_single : assert property (@(posedge clk) disable iff (rst || !armed) $onehot0(lane_match));
   end
 
   // CONFLICT UNIT

@@ -13,6 +13,18 @@ module ftc_egress (
   output logic         advance
 );
 
+  // ASSERTION ARMING
+  // The checks start one cycle after the first reset edge, so that no check
+  // sees the power-up state. Only the checks read these flags.
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    armed <= reset_seen;
+  end
+
   // FIFO CONTROL
 
   // Entry 0 is the output register. The occupied entries form a thermometer
@@ -88,13 +100,13 @@ module ftc_egress (
 
   // ASSERTIONS
 
-  push_when_full : assert property (@(posedge clk) disable iff (rst)
+  push_when_full : assert property (@(posedge clk) disable iff (rst || !armed)
     push |-> !filled[3]);
 
-  push_without_advance : assert property (@(posedge clk) disable iff (rst)
+  push_without_advance : assert property (@(posedge clk) disable iff (rst || !armed)
     push |-> advance);
 
-  output_hold : assert property (@(posedge clk)
+  output_hold : assert property (@(posedge clk) disable iff (!armed)
     egr_valid && !egr_ready && !rst |=> egr_valid && $stable(egr_data) && $stable(egr_side));
 
 endmodule

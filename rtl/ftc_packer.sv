@@ -18,6 +18,18 @@ module ftc_packer (
   output logic [31:0]  word_side
 );
 
+  // ASSERTION ARMING
+  // The checks start one cycle after the first reset edge, so that no check
+  // sees the power-up state. Only the checks read these flags.
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    armed <= reset_seen;
+  end
+
   // LANE ENCODINGS
 
   logic [135:0] encoding [4];                 // tag, literal, other bytes
@@ -374,7 +386,7 @@ module ftc_packer (
 
     // ASSERTIONS
 
-    select_copies : assert property (@(posedge clk) disable iff (rst)
+    select_copies : assert property (@(posedge clk) disable iff (rst || !armed)
       write_low == {WORD_SLICES+1{compact_valid && write_base == 2'(slot)}}
       && write_high == {WORD_SLICES+1{compact_valid && compact_spill && write_base + 2'd1 == 2'(slot)}}
       && shift == {WORD_SLICES+1{emit && slot < 2}});
@@ -390,24 +402,24 @@ module ftc_packer (
 
   // Groups 0 to 2 have four lanes, so fill is a multiple of 4 below group 3
   // and a group never reaches a third word.
-  group_span : assert property (@(posedge clk) disable iff (rst)
+  group_span : assert property (@(posedge clk) disable iff (rst || !armed)
     advance && pk_valid |-> end_byte <= 8'd128);
 
-  record_start : assert property (@(posedge clk) disable iff (rst)
+  record_start : assert property (@(posedge clk) disable iff (rst || !armed)
     advance && pk_valid && group_first |-> fill == 6'd0);
 
   for (genvar step = 0; step < 6; step++) begin : rotate_copies
-    rotate_copy : assert property (@(posedge clk) disable iff (rst)
+    rotate_copy : assert property (@(posedge clk) disable iff (rst || !armed)
       compact_valid |-> rotate_step[step].select == {$bits(rotate_step[step].select){compact_fill[step]}});
   end
 
   // A record finishes at most j words in its first j groups and k + 1 in its
   // last k groups (k up to 3), and one word leaves in every advancing cycle,
   // so at most two finished words wait beside the open one.
-  accumulator_full : assert property (@(posedge clk) disable iff (rst)
+  accumulator_full : assert property (@(posedge clk) disable iff (rst || !armed)
     ready_words <= 2'd2);
 
-  accumulator_overflow : assert property (@(posedge clk) disable iff (rst)
+  accumulator_overflow : assert property (@(posedge clk) disable iff (rst || !armed)
     advance && compact_valid |-> 3'(write_base) + 3'(compact_spill) <= 3'd2 && ready_next <= 2'd2);
 
 endmodule

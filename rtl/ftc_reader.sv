@@ -15,12 +15,12 @@ module ftc_reader (
   output logic [5:0] read_address,
   output logic       beat_valid,
   output logic [1:0] beat_index,
-  output logic       first_beat_read
+  output logic       first_beat_read,
+  output logic       writer_hold_sync
 );
 
   // CROSSING FROM THE WRITER
   logic [4:0] wr_sync;
-  logic       writer_hold_sync;
   logic       writer_halted_sync;
 
   ftc_sync #(.WIDTH(5)) u_wr_sync (

@@ -207,21 +207,35 @@ module ftc_ring_node (
   end
 
   // RING WORD
+  logic valid_clk;
   logic word_clk;
 
-  ftc_clock_gate u_word_gate (
+  ftc_clock_gate u_valid_gate (
     .clk         (clk),
     .enable      (ring_in_valid | ring_out_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    ring_out_valid <= ring_in_valid & ~rst;
+  end
+
+  // An invalid word leaves the other fields as they were, in reset too.
+  ftc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (ring_in_valid | rst),
     .test_enable (scan_en),
     .gclk        (word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    ring_out_valid <= ring_in_valid & ~rst;
-    ring_out_write <= ring_in_write;
-    ring_out_done <= ring_in_done | access;
-    ring_out_addr <= ring_in_addr;
-    ring_out_data <= (access & ~ring_in_write) ? read_data : ring_in_data;
+    if (ring_in_valid) begin
+      ring_out_write <= ring_in_write;
+      ring_out_done <= ring_in_done | access;
+      ring_out_addr <= ring_in_addr;
+      ring_out_data <= (access & ~ring_in_write) ? read_data : ring_in_data;
+    end
   end
 
 endmodule

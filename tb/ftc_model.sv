@@ -3,7 +3,7 @@
 package ftc_model_pkg;
 
   // SIZES
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 5;
   localparam int BANKS = 6;
   localparam int SLOTS = 15;
   localparam int GROUP_SLOTS = 4;

@@ -20,11 +20,18 @@ module ftc_tb;
   localparam int PERFORMED = 1;
   localparam int UNCERTAIN = 2;
   localparam int LOST = 3;
+  localparam int EARLY = 4;
 
   localparam int CONTENT_READY = 0;
   localparam int CONTENT_RANDOM = 1;
   localparam int CONTENT_ALL_HIT = 2;
   localparam int CONTENT_ALL_MISS = 3;
+
+  localparam int NO_FCLK_RESET = 0;
+  localparam int MARK_LOST = 1;
+  localparam int IGNORED = 2;
+  localparam int IGNORED_OR_REFUSED = 3;
+  localparam int REFUSED = 4;
 
   localparam realtime NEVER = 1.0e15;
 
@@ -113,6 +120,8 @@ module ftc_tb;
     realtime rise;
     bit risen;
     longint fall_edges;
+    int edges_after_rise;
+    realtime service;
   endclass
 
   class SentFlit;
@@ -185,6 +194,7 @@ module ftc_tb;
   // RESETS
   ResetEvent reset_log[$];
   ResetEvent open_reset[3];
+  ResetEvent rising[3];
   int reset_counts[3] = '{default: 0};
 
   // INGRESS
@@ -288,17 +298,30 @@ module ftc_tb;
   int ring_driven_tag = 0;
   realtime ring_driven_sample = 0.0;
   bit ring_driven_any = 1'b0;
+  ring_word_t ring_last_out = '0;
+  bit ring_last_known = 1'b0;
   bit [31:0] shadow_control = CONTROL_RESET;
   bit [31:0] shadow_map0 = SLOT_MAP0_RESET;
   bit [31:0] shadow_map1 = SLOT_MAP1_RESET;
   realtime seen_zero_from = -1.0;
-  realtime last_rclk_rise = 0.0;
+  bit seen_zero_certain = 1'b0;
   bit command_outstanding = 1'b0;
   realtime command_time = 0.0;
   longint ring_checked = 0;
   longint ring_passed = 0;
 
+  // PIN UPDATES
+  event reset_drive;
+  event ingress_drive;
+
   class Bench;
+
+    // NEXT PIN VALUES
+    bit reset_level[3] = '{default: 1'b0};
+    bit beat_valid;
+    bit beat_first;
+    bit [511:0] beat_data;
+    bit ready_level;
 
     // FAILURES
     function automatic void fail(string check, string message);
@@ -364,11 +387,8 @@ module ftc_tb;
     endfunction
 
     function automatic void set_reset_pin(int domain, bit value);
-      case (domain)
-        FCLK: fclk_rst_n = value;
-        CCLK: cclk_rst_n = value;
-        default: rclk_rst_n = value;
-      endcase
+      reset_level[domain] = value;
+      -> reset_drive;
     endfunction
 
     function automatic void assert_reset(int domain);
@@ -379,6 +399,8 @@ module ftc_tb;
       entry.rise = 0.0;
       entry.risen = 1'b0;
       entry.fall_edges = domain_edges(domain);
+      entry.edges_after_rise = 0;
+      entry.service = NEVER;
       reset_log.push_back(entry);
       open_reset[domain] = entry;
       reset_counts[domain]++;
@@ -390,9 +412,23 @@ module ftc_tb;
       if (open_reset[domain] == null) return;
       open_reset[domain].rise = $realtime;
       open_reset[domain].risen = 1'b1;
+      rising[domain] = open_reset[domain];
       open_reset[domain] = null;
       set_reset_pin(domain, 1'b1);
       reset_rose(domain);
+    endfunction
+
+    // The logic behind a reset pin leaves reset at the third rising edge after
+    // the pin rises, so its port takes the fourth. An edge at the very time of
+    // the rise is not counted, since the synchronizer may miss it.
+    function automatic void count_edge(int domain);
+      ResetEvent entry = rising[domain];
+      if (entry == null || $realtime <= entry.rise) return;
+      entry.edges_after_rise++;
+      if (entry.edges_after_rise == 4) begin
+        entry.service = $realtime;
+        rising[domain] = null;
+      end
     endfunction
 
     // Falls a fraction of a period after a rising edge and stays low for
@@ -442,6 +478,37 @@ module ftc_tb;
         end
       end
       return relation;
+    endfunction
+
+    function automatic bit core_reset_related(realtime first, realtime last, realtime later);
+      foreach (reset_log[r]) begin
+        realtime start;
+        realtime finish;
+        if (reset_log[r].domain != CCLK) continue;
+        ingress_window(reset_log[r], start, finish);
+        if (start <= last && finish >= first) return 1'b1;
+        if (start > last && start < later) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Effect of the front-end resets that fell before the later time on a
+    // flit whose beat 0 came at the first time. A flit from before a reset
+    // loses its place in the drop mark. One whose beat 0 came while the pin
+    // was low was never seen, and one from the end of the synchronizer to
+    // the re-alignment was refused.
+    function automatic int fclk_reset_effect(realtime first, realtime later);
+      int effect = NO_FCLK_RESET;
+      foreach (reset_log[r]) begin
+        ResetEvent entry = reset_log[r];
+        if (entry.domain != FCLK || entry.fall >= later) continue;
+        if (first < entry.fall + 5.0 * fclk_period) return MARK_LOST;
+        if (first < reset_end(entry)) effect = IGNORED;
+        else if (first < entry.service - 0.25 * fclk_period) effect = IGNORED_OR_REFUSED;
+        else if (first < reset_end(entry) + 66.0 * fclk_period) effect = REFUSED;
+        else effect = NO_FCLK_RESET;
+      end
+      return effect;
     endfunction
 
     function automatic bit reset_near(int domain, realtime first, realtime last, realtime margin);
@@ -553,16 +620,18 @@ module ftc_tb;
     // INGRESS DRIVER
     task automatic fclk_idle();
       @(negedge fclk);
-      ing_valid = 1'b0;
-      ing_first = 1'b0;
-      ing_data = random_beat();
+      beat_valid = 1'b0;
+      beat_first = 1'b0;
+      beat_data = random_beat();
+      -> ingress_drive;
     endtask
 
     task automatic fclk_beat(bit first, bit [511:0] data, output realtime sampled);
       @(negedge fclk);
-      ing_valid = 1'b1;
-      ing_first = first;
-      ing_data = data;
+      beat_valid = 1'b1;
+      beat_first = first;
+      beat_data = data;
+      -> ingress_drive;
       sampled = $realtime + fclk_period / 2.0;
     endtask
 
@@ -647,7 +716,7 @@ module ftc_tb;
     endfunction
 
     // EGRESS MONITOR
-    task automatic egress_step();
+    function automatic void egress_step();
       bit valid = (egr_valid === 1'b1);
       bit [511:0] data = egr_data;
       bit [31:0] side = egr_side;
@@ -655,9 +724,14 @@ module ftc_tb;
       bit new_start;
       bit in_reset = (cclk_rst_n !== 1'b1);
       longint since_fall = in_reset && open_reset[CCLK] != null ? cclk_edges - open_reset[CCLK].fall_edges : 0;
+      bit ready_taken = 1'b1;
+
+      // egr_ready counts from the fourth rising edge after a core reset
+      if (!in_reset && rising[CCLK] != null)
+        if (rising[CCLK].edges_after_rise < 3) ready_taken = 1'b0;
 
       if (cclk_edges < 6) begin
-        egr_ready = 1'b0;
+        ready_level = 1'b0;
         held = 1'b0;
         previous_negedge = $realtime;
         return;
@@ -685,19 +759,19 @@ module ftc_tb;
         start_present_time = $realtime;
       end
       ready = choose_ready(valid, new_start);
-      egr_ready = ready;
+      ready_level = ready;
       if (!ready) ready_low_time = $realtime;
       if (valid) last_valid_time = $realtime;
 
-      if (valid && ready) begin
+      if (valid && ready && ready_taken) begin
         if (side[15]) start_presented = 1'b0;
         accept_word(data, side, $realtime + cclk_period / 2.0);
       end
-      held = valid && !ready;
+      held = valid && !(ready && ready_taken);
       held_data = data;
       held_side = side;
       previous_negedge = $realtime;
-    endtask
+    endfunction
 
     function automatic void accept_word(bit [511:0] data, bit [31:0] side, realtime moved);
       egress_words++;
@@ -832,10 +906,22 @@ module ftc_tb;
         realtime drop_time = skipped.abandoned ? skipped.abandon_time : first;
         bit fclk_involved;
         int relation = reset_relation(first, last, flit.beat_time[0], fclk_involved);
+        int effect = core_reset_related(first, last, flit.beat_time[0]) ? NO_FCLK_RESET : fclk_reset_effect(first, flit.beat_time[0]);
         skipped.state = SKIPPED;
         if (skipped.must_accept)
           fail("recovery", $sformatf("flit %0d, beat 0 at %0.3f ns after the re-alignment time, was not traced", j, first));
-        if (relation == 1) begin
+        if (effect == MARK_LOST) begin
+          add_drop(drop_time, 0, 1);
+        end else if (effect == IGNORED_OR_REFUSED) begin
+          mark_high++;
+          add_drop(drop_time, 0, 1);
+        end else if (effect == REFUSED) begin
+          mark_low++;
+          mark_high++;
+          add_drop(drop_time, 0, 1);
+        end else if (effect == IGNORED) begin
+          // never seen by the block
+        end else if (relation == 1) begin
           mark_high++;
           add_drop(drop_time, 0, 1);
         end else if (relation == 2) begin
@@ -1113,6 +1199,9 @@ module ftc_tb;
           realtime fall = reset_log[r].fall;
           if (sample >= fall + 5.0 * rclk_period && sample < reset_end(reset_log[r])) return LOST;
           if (sample >= fall && sample < fall + 5.0 * rclk_period && sample < reset_end(reset_log[r])) expectation = UNCERTAIN;
+          else if (reset_log[r].risen && sample >= reset_log[r].rise && sample < reset_log[r].service - 0.25 * rclk_period &&
+                   expectation == PERFORMED)
+            expectation = EARLY;
         end
       return expectation;
     endfunction
@@ -1139,11 +1228,20 @@ module ftc_tb;
         fail("register", $sformatf("read of offset %03h gave %08h, expected %08h", offset, data, expected));
     endfunction
 
+    // A core reset that the ring node sees only while it is in reset itself
+    // may or may not set STATUS.core_reset_seen.
+    function automatic bit ring_reset_overlaps(realtime first, realtime last);
+      foreach (reset_log[r])
+        if (reset_log[r].domain == RCLK && reset_log[r].fall <= last && reset_log[r].service >= first)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function automatic void check_status(bit [31:0] data, realtime sample);
       bit in_reset_expected = 1'b0;
       bit in_reset_known = 1'b1;
       bit seen_expected = 1'b0;
-      bit seen_known = seen_zero_from >= 0.0;
+      bit seen_known = seen_zero_from >= 0.0 && seen_zero_certain;
       if (data[31:3] != 0) fail("register", $sformatf("STATUS reads %08h", data));
       foreach (reset_log[r])
         if (reset_log[r].domain == CCLK) begin
@@ -1151,8 +1249,10 @@ module ftc_tb;
           realtime rise = reset_end(reset_log[r]);
           if (sample >= fall + 4.0 * rclk_period && sample < rise) in_reset_expected = 1'b1;
           else if (sample >= fall && sample < rise + 15.0 * rclk_period) in_reset_known = 1'b0;
-          if (fall > last_rclk_rise && fall > seen_zero_from - rclk_period) begin
-            if (reset_log[r].risen && sample > rise + 15.0 * rclk_period) begin
+          if (fall > seen_zero_from - rclk_period) begin
+            if (ring_reset_overlaps(fall - rclk_period, rise + 15.0 * rclk_period)) begin
+              seen_known = 1'b0;
+            end else if (reset_log[r].risen && sample > rise + 15.0 * rclk_period) begin
               seen_expected = 1'b1;
               seen_known = 1'b1;
             end else if (sample >= fall - rclk_period) begin
@@ -1160,6 +1260,8 @@ module ftc_tb;
             end
           end
         end
+      if (data[STATUS_CORE_IN_RESET] && !data[STATUS_CORE_RESET_SEEN])
+        fail("register", "STATUS.core_reset_seen is 0 while STATUS.core_in_reset is 1");
       if (in_reset_known && data[STATUS_CORE_IN_RESET] != in_reset_expected)
         fail("register", $sformatf("STATUS.core_in_reset is %0d, expected %0d", data[STATUS_CORE_IN_RESET], in_reset_expected));
       if (seen_known && data[STATUS_CORE_RESET_SEEN] != seen_expected)
@@ -1171,7 +1273,10 @@ module ftc_tb;
         CONTROL_OFFSET: shadow_control = data & CONTROL_MASK;
         SLOT_MAP0_OFFSET: shadow_map0 = data & SLOT_MAP_MASK;
         SLOT_MAP1_OFFSET: shadow_map1 = data & SLOT_MAP_MASK;
-        STATUS_OFFSET: if (data[STATUS_CORE_RESET_SEEN]) seen_zero_from = core_reset_near(sample) ? -1.0 : sample;
+        STATUS_OFFSET: if (data[STATUS_CORE_RESET_SEEN]) begin
+          seen_zero_from = sample;
+          seen_zero_certain = !core_reset_near(sample);
+        end
         default: ;
       endcase
     endfunction
@@ -1187,11 +1292,19 @@ module ftc_tb;
       out.addr = ring_out_addr;
       out.data = ring_out_data;
 
+      // Before the fourth edge after a ring reset a word is lost or handled,
+      // and ring_out_valid tells which.
+      if (expectation == EARLY) expectation = out.valid ? PERFORMED : LOST;
+
       if (expectation == LOST) begin
         if (out.valid) fail("ring", "ring_out_valid is 1 while rclk_rst_n is low");
       end else if (expectation == UNCERTAIN) begin
         if (addressed && word.write && word.addr[11:0] == COMMAND_OFFSET && word.data[0])
           add_possible_apply(ring_driven_sample);
+        if (addressed && word.write && word.addr[11:0] == STATUS_OFFSET && word.data[STATUS_CORE_RESET_SEEN]) begin
+          seen_zero_from = ring_driven_sample;
+          seen_zero_certain = 1'b0;
+        end
       end else if (expectation == PERFORMED) begin
         ring_checked++;
         if (addressed) begin
@@ -1210,12 +1323,16 @@ module ftc_tb;
             fail("ring", $sformatf("passing word %0d/%0d/%0d %04h %08h came back as %0d/%0d/%0d %04h %08h",
                                    word.valid, word.write, word.done, word.addr, word.data,
                                    out.valid, out.write, out.done, out.addr, out.data));
-        end else if (out != word) begin
-          fail("ring", $sformatf("invalid word %0d/%0d %04h %08h came back as %0d/%0d/%0d %04h %08h",
+        end else if (out.valid || (ring_last_known &&
+                     {out.write, out.done, out.addr, out.data} != {ring_last_out.write, ring_last_out.done, ring_last_out.addr, ring_last_out.data})) begin
+          fail("ring", $sformatf("after invalid word %0d/%0d %04h %08h the output went from %0d/%0d/%0d %04h %08h to %0d/%0d/%0d %04h %08h",
                                  word.write, word.done, word.addr, word.data,
+                                 ring_last_out.valid, ring_last_out.write, ring_last_out.done, ring_last_out.addr, ring_last_out.data,
                                  out.valid, out.write, out.done, out.addr, out.data));
         end
       end
+      ring_last_out = out;
+      ring_last_known = 1'b1;
 
       if (ring_driven_tag != 0) begin
         ring_state[ring_driven_tag] = expectation;
@@ -1224,7 +1341,7 @@ module ftc_tb;
       end
     endfunction
 
-    task automatic ring_step();
+    function automatic void ring_step();
       ring_word_t word;
       int tag = 0;
       if (ring_driven_any) ring_judge();
@@ -1234,16 +1351,11 @@ module ftc_tb;
       end else begin
         word = background_word();
       end
-      ring_in_valid = word.valid;
-      ring_in_write = word.write;
-      ring_in_done = word.done;
-      ring_in_addr = word.addr;
-      ring_in_data = word.data;
       ring_driven = word;
       ring_driven_tag = tag;
       ring_driven_sample = $realtime + rclk_period / 2.0;
       ring_driven_any = 1'b1;
-    endtask
+    endfunction
 
     function automatic int ring_issue(bit write, bit [11:0] offset, bit [31:0] data);
       ring_word_t word;
@@ -1332,6 +1444,11 @@ module ftc_tb;
         snapshots.push_back(snap);
       end
     endfunction
+
+    // Ring words before the fourth rclk edge after a ring reset may be lost.
+    task automatic wait_ring_service();
+      while (rising[RCLK] != null) @(posedge rclk);
+    endtask
 
     // Polls STATUS until busy clears, at most 10 rclk cycles after the command.
     task automatic wait_not_busy(output bit cleared);
@@ -1443,8 +1560,6 @@ module ftc_tb;
         shadow_control = CONTROL_RESET;
         shadow_map0 = SLOT_MAP0_RESET;
         shadow_map1 = SLOT_MAP1_RESET;
-        seen_zero_from = -1.0;
-        last_rclk_rise = $realtime;
         command_outstanding = 1'b0;
         for (int n = snapshots.size() - 1; n >= 0; n--) if (!snapshots[n].complete) snapshots.delete(n);
       end
@@ -2009,6 +2124,13 @@ module ftc_tb;
           ready_mode = READY_ALWAYS;
         end
         fclk_release_with_beat(fall + length * fclk_period);
+
+        // a flit while the buffer re-aligns
+        if (round % 2 == 1) begin
+          SentFlit item = make_item(CONTENT_RANDOM);
+          item.not_before = $realtime + random_range(8, 50) * fclk_period;
+          send_directed(item);
+        end
         send_after_realignment();
       end
       traffic_on = 1'b1;
@@ -2026,7 +2148,9 @@ module ftc_tb;
       gap_low = 0;
       gap_high = 3;
       for (int round = 0; round < 20; round++) begin
-        int length = round % 2 == 0 ? 40 : random_range(41, 200);
+        int length = round % 2 == 0 ? 40 : round % 4 == 3 ? 200 : random_range(41, 200);
+        bit cleared_in_reset = round % 4 == 3;
+        bit ring_reset_after = round % 4 == 1;
         bit held_low = round % 3 == 1;
         realtime fall;
         realtime rise;
@@ -2034,6 +2158,8 @@ module ftc_tb;
         bit [63:0] fields[SLOTS];
         active_case = $sformatf("cclk reset %0d, %0d cycles", round, length);
         if (held_low) active_case = {active_case, ", egr_ready low"};
+        if (cleared_in_reset) active_case = {active_case, ", STATUS cleared in reset"};
+        if (ring_reset_after) active_case = {active_case, ", ring reset after"};
         traffic_on = 1'b1;
         ready_mode = round % 4 == 2 ? READY_RANDOM : READY_ALWAYS;
         ready_percent = 70;
@@ -2056,6 +2182,12 @@ module ftc_tb;
           wait_cycles(RCLK, 6);
           ring_read(STATUS_OFFSET, status);
         end
+
+        // a clear of core_reset_seen while the core is still in reset
+        if (cleared_in_reset) begin
+          ring_write(STATUS_OFFSET, 32'h4);
+          ring_read(STATUS_OFFSET, status);
+        end
         while ($realtime < fall + length * cclk_period - cclk_period) @(negedge cclk);
         @(negedge cclk);
         #(0.25 * cclk_period);
@@ -2072,8 +2204,15 @@ module ftc_tb;
           wait_traffic_idle();
         end
         wait_cycles(RCLK, 16);
+
+        // core_reset_seen outlasts a ring reset
+        if (ring_reset_after) begin
+          reset_pulse(RCLK, 8);
+          wait_cycles(RCLK, 4);
+        end
         ring_read(STATUS_OFFSET, status);
-        if (!status[STATUS_CORE_RESET_SEEN]) fail("register", "STATUS.core_reset_seen not set after a core reset");
+        if (!status[STATUS_CORE_RESET_SEEN] && !cleared_in_reset)
+          fail("register", $sformatf("STATUS.core_reset_seen not set after a core reset%s", ring_reset_after ? " and a ring reset" : ""));
         ring_write(STATUS_OFFSET, 32'h4);
         ring_expect(STATUS_OFFSET, 32'h0);
         for (int i = 0; i < 8; i++) ring_expect(HIT_LO_OFFSET + 12'(i), 32'h0);
@@ -2101,6 +2240,7 @@ module ftc_tb;
       for (int round = 0; round < 14; round++) begin
         int length = round % 2 == 0 ? 8 : random_range(9, 30);
         realtime fall;
+        ResetEvent released;
         int tags[$];
         bit [31:0] data;
         int state;
@@ -2126,7 +2266,8 @@ module ftc_tb;
         ring_paused = 1'b1;
         ring_flush();
 
-        // access in the first cycle after the reset
+        // accesses from the first cycle after the reset
+        // The first three may be lost. The fourth edge must take its word.
         @(negedge rclk);
         while ($realtime + 1.25 * rclk_period < fall + length * rclk_period) @(negedge rclk);
         #(0.1 * rclk_period);
@@ -2134,13 +2275,20 @@ module ftc_tb;
         tags.push_back(ring_issue(1'b0, ID_OFFSET, 32'h0));
         tags.push_back(ring_issue(1'b1, CONTROL_OFFSET, 32'h0000_0015));
         tags.push_back(ring_issue(1'b0, CONTROL_OFFSET, 32'h0));
+        tags.push_back(ring_issue(1'b1, CONTROL_OFFSET, 32'h0000_002a));
+        tags.push_back(ring_issue(1'b0, CONTROL_OFFSET, 32'h0));
         ring_paused = 1'b0;
         @(negedge rclk);
         #(0.25 * rclk_period);
         release_reset(RCLK);
-        ring_wait(tags[0], data, state, sample);
-        if (state != PERFORMED) fail("ring", "access in the first rclk cycle after the reset was not performed");
-        for (int i = 1; i < 3; i++) ring_wait(tags[i], data, state, sample);
+        released = rising[RCLK];
+        foreach (tags[i]) begin
+          ring_wait(tags[i], data, state, sample);
+          if (i == 3 && (sample < released.service - 0.25 * rclk_period || sample > released.service + 0.25 * rclk_period))
+            fail("setup", $sformatf("access at %0.3f ns is not on the fourth rclk edge after the reset", sample));
+          if (i >= 3 && state != PERFORMED)
+            fail("ring", $sformatf("access on rclk edge %0d after the reset was not performed", i + 1));
+        end
         ring_expect(SLOT_MAP0_OFFSET, SLOT_MAP0_RESET);
         ring_expect(SLOT_MAP1_OFFSET, SLOT_MAP1_RESET);
         ring_read(STATUS_OFFSET, data);
@@ -2195,6 +2343,7 @@ module ftc_tb;
           join
         end
         ring_paused = 1'b0;
+        wait_ring_service();
         ready_mode = READY_ALWAYS;
         traffic_on = 1'b0;
         wait_traffic_idle();
@@ -2229,7 +2378,10 @@ module ftc_tb;
       #(cclk_period / 2.0);
       if (cclk_stopped && !cclk) wait (!cclk_stopped);
       cclk = ~cclk;
-      if (cclk) cclk_edges++;
+      if (cclk) begin
+        cclk_edges++;
+        bench.count_edge(CCLK);
+      end
     end
   end
 
@@ -2239,7 +2391,10 @@ module ftc_tb;
     forever begin
       #(fclk_period / 2.0);
       fclk = ~fclk;
-      if (fclk) fclk_edges++;
+      if (fclk) begin
+        fclk_edges++;
+        bench.count_edge(FCLK);
+      end
     end
   end
 
@@ -2249,8 +2404,28 @@ module ftc_tb;
     forever begin
       #(rclk_period / 2.0);
       rclk = ~rclk;
-      if (rclk) rclk_edges++;
+      if (rclk) begin
+        rclk_edges++;
+        bench.count_edge(RCLK);
+      end
     end
+  end
+
+  // DUT INPUTS
+  // Every input is written by the module processes below, from values that
+  // the class leaves behind. Verilator schedules the logic behind a pin only
+  // after the processes that it sees writing the pin, and it does not see a
+  // class method's writes, so a clock gate's latch would keep a stale enable.
+  always @(reset_drive) begin
+    fclk_rst_n = bench.reset_level[FCLK];
+    cclk_rst_n = bench.reset_level[CCLK];
+    rclk_rst_n = bench.reset_level[RCLK];
+  end
+
+  always @(ingress_drive) begin
+    ing_valid = bench.beat_valid;
+    ing_first = bench.beat_first;
+    ing_data = bench.beat_data;
   end
 
   // INGRESS DRIVER
@@ -2277,6 +2452,7 @@ module ftc_tb;
     forever begin
       @(negedge cclk);
       bench.egress_step();
+      egr_ready = bench.ready_level;
     end
   end
 
@@ -2286,6 +2462,11 @@ module ftc_tb;
     forever begin
       @(negedge rclk);
       bench.ring_step();
+      ring_in_valid = ring_driven.valid;
+      ring_in_write = ring_driven.write;
+      ring_in_done = ring_driven.done;
+      ring_in_addr = ring_driven.addr;
+      ring_in_data = ring_driven.data;
     end
   end
 
