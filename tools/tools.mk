@@ -22,3 +22,16 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)
 equivalence_netlist = env PNR_DIR=$(PNR_DIR) EQ_NETLIST=$$(realpath $(1))/in/net.v \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(1)/netlist.log tools/eqcheck_netlist.tcl > /dev/null
 equivalence = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh $(1) $(ENTRIES) $(THREADS) $(EQ_LIBS)
+
+# GDS
+# KLayout's Python module streams the routed DEF with the kit's cell GDS.
+# $(1): DEF, $(2): GDS
+PYTHON_EXE ?= python3
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_VTS := R L SL
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --out $(2) --top ftc \
+	--tech $(ASAP7_DIR)/KLayout/asap7.lyt --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(ASAP7_VTS),--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef \
+	$(foreach vt,$(ASAP7_VTS),--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	--allow-empty 'fakeregfile_64x64'
