@@ -6,12 +6,12 @@ BUILD := build
 SYNTH_DIR := $(abspath $(BUILD))/synth
 PNR_DIR := $(abspath $(BUILD))/pnr
 STAMPS := $(BUILD)/stamps
-ENTRIES ?= 8
+ENTRIES ?= 5
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -81,7 +81,37 @@ $(PNR_DIR)/reports/shift_clocks_shift.txt: $(STAMPS)/shift_clocks
 floorplan: $(PNR_DIR)/5_pdn.odb
 place: $(PNR_DIR)/placed.def $(PNR_DIR)/reports/shift_clocks_shift.txt
 
+# CLOCK TREE, ROUTING AND FINISH
+# The stages go on from the placed database; `make final` gives the DEF, the
+# netlist and the GDS that sign-off reads.
+BACK_INPUTS := constraints/flow.sdc constraints/func.sdc
+$(eval $(call layout_stage,10_cts,$(PNR_DIR)/9_detail_place.odb,$(BACK_INPUTS)))
+$(eval $(call layout_stage,11_cts_repair,$(PNR_DIR)/10_cts.odb,$(BACK_INPUTS)))
+$(eval $(call layout_stage,12_global_route,$(PNR_DIR)/11_cts_repair.odb,$(BACK_INPUTS)))
+$(eval $(call layout_stage,13_detail_route,$(PNR_DIR)/12_global_route.odb,$(BACK_INPUTS)))
+$(eval $(call layout_stage,14_finish,$(PNR_DIR)/13_detail_route.odb,$(BACK_INPUTS)))
+
+# The finish stage writes the DEF and the netlist before its database.
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/14_finish.odb
+	@test -s $@ || { echo "$@ was not written by 14_finish"; exit 1; }
+
+$(STAMPS)/gds: $(PNR_DIR)/final.def FORCE
+	$(call stamp,$@,$< scripts/merge_gds.py tools/tools.mk,)
+
+$(PNR_DIR)/final.gds: $(STAMPS)/gds
+	$(call merge_gds,$(PNR_DIR)/final.def,$@) > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+
+cts: $(PNR_DIR)/11_cts_repair.odb
+route: $(PNR_DIR)/13_detail_route.odb
+gds: $(PNR_DIR)/final.gds
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+
 # CI
+# The test command: the function checks, the flow through placement, the
+# equivalence check and the early sign-off, with one summary line.
+ci:
+	scripts/ci.sh
+
 # The flow through placement, with its own checks, and the floorplan check.
 ci-flow: place check-floorplan check-cases
 
@@ -124,3 +154,11 @@ early: $(PNR_DIR)/placed.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(STAMPS)
+
+# PICTURE
+# A PNG of the placed layout for the README, drawn by OpenROAD in batch mode.
+picture: $(PNR_DIR)/placed.def
+	@mkdir -p $(abspath $(BUILD))/picture
+	env PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD))/picture/placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(abspath $(BUILD))/picture/log.txt 2>&1
+	cp $(abspath $(BUILD))/picture/placed.png runs/placed.png

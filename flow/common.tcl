@@ -211,7 +211,10 @@ proc macro_row {} {
     set rows_needed [expr {$buffers * $buffer_area / ($height * $::flow(channel_density))}]
     set gap [expr {max($rows_needed + 2 * $::flow(macro_halo), $::flow(channel_min))}]
     set gap [expr {[snap_up [expr {$width + $gap}] $site] - $width}]
-    set pair_pitch [snap_up [expr {2 * $width + $gap}] $site]
+    # The macros' obstructions on M1 to M3 cover their whole outline, so pairs
+    # that stand back to back keep a space of their own. Snapping alone left
+    # 10 nm between them, under the metal spacing rule.
+    set pair_pitch [snap_up [expr {2 * $width + $gap + $::flow(macro_back_space)}] $site]
 
     set ingress_area 0.0
     foreach inst [$block getInsts] {
@@ -288,4 +291,273 @@ proc timing_reports {mode} {
         -digits 1 > $dir/${mode}_paths.txt
     report_checks -path_delay min -group_path_count $count -sort_by_slack -digits 1 > $dir/${mode}_hold_paths.txt
     puts "TIMING $mode: setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+}
+
+# TWO CORNERS
+proc open_corners {name} {
+    lassign $::flow(corners) slow fast
+    define_corners $slow $fast
+    foreach lib $::flow(libs) {
+        read_liberty -corner $slow $lib
+    }
+    foreach lib $::flow(hold_libs) {
+        read_liberty -corner $fast $lib
+    }
+    read_db [stage_db $name]
+    set_dont_use $::flow(dont_use)
+}
+
+# Once the tree stands the constraints are read again, so that the port budgets
+# count from the mean clock arrival at the registers.
+# The port delays of an earlier read go first, because the test ports take
+# theirs with -add_delay and would keep the delay from before the tree.
+proc read_constraints_with_tree {} {
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+    set ::clock_tree_built 1
+    read_constraints $::flow(sdc)
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer) -clock $::flow(clock_min_layer)-$::flow(max_layer)
+    set_wire_rc -clock -layer $::flow(clock_wire_layer)
+}
+
+# CLOCK ARRIVALS
+# Arrival of the clock's rising edge at a pin, midway between early and late.
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} {
+        return ""
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of the clock's registers; clock gates and macros are no sinks.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [$pin instance] ref_name]
+        if {[string match ICG* $master] || $master eq $::flow(macro)} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Insertion (mean, least, most) and skew of a clock at one corner, in ps.
+proc clock_figures {clock scene} {
+    set times {}
+    foreach pin [register_clock_pins $clock] {
+        set time [clock_arrival $pin $clock $scene]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return [dict create count 0 mean 0 least 0 most 0 skew 0]
+    }
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    return [dict create count [llength $times] mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        least $least most $most skew [expr {$most - $least}]]
+}
+
+# CELLS
+proc is_physical_only {master} {
+    return [expr {[string match FILLER* $master] || [string match TAPCELL* $master] || [string match DECAP* $master]}]
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# HOLD BUFFERS
+# Loads behind a chain of buffers.
+proc loads_behind {inst} {
+    set loads {}
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match HB* $master] || [string match BUF* $master]} {
+            lappend loads {*}[loads_behind $load]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend loads $bterm
+    }
+    return $loads
+}
+
+# The functional clock of a register pin, or "port".
+proc functional_domain {pin} {
+    if {[$pin is_top_level_port]} {
+        return port
+    }
+    set found {}
+    foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock == 1"] {
+        foreach clock [get_property $clock_pin clocks] {
+            if {[get_name $clock] in $::flow(functional_clocks)} {
+                lappend found [get_name $clock]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Each hold buffer gets one cause, in this order: a macro input among its loads,
+# a scan input or scan port on its worst hold path, functional clocks that
+# differ at the two ends of that path, and else other.
+proc hold_buffer_causes {scene} {
+    set causes [dict create]
+    foreach cause {macro_pin scan_path domain_crossing other} {
+        dict set causes $cause [dict create count 0 area 0.0]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::flow(hold_cells)} continue
+        set cause other
+        set loads [loads_behind $inst]
+        foreach load $loads {
+            if {[string match *dbITerm* $load] && [[[$load getInst] getMaster] isBlock]} {
+                set cause macro_pin
+            }
+        }
+        if {$cause eq "other"} {
+            foreach load $loads {
+                if {([string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI") ||
+                    ([string match *dbBTerm* $load] && [string match scan_out* [$load getName]])} {
+                    set cause scan_path
+                }
+            }
+        }
+        if {$cause eq "other"} {
+            set ends [find_timing_paths -path_delay min -scene $scene -group_path_count 1 \
+                -through [get_pins [$inst getName]/Y]]
+            if {[llength $ends]} {
+                set end [lindex $ends 0]
+                set start [get_property $end startpoint]
+                set finish [get_property $end endpoint]
+                if {[string match scan_in* [get_full_name $start]] || [string match */SI [get_full_name $finish]]} {
+                    set cause scan_path
+                } else {
+                    set from [functional_domain $start]
+                    set to [functional_domain $finish]
+                    if {$from ne "port" && $to ne "port" && $from ne $to} {
+                        set cause domain_crossing
+                    }
+                }
+            }
+        }
+        dict with causes $cause {
+            incr count
+            set area [expr {$area + [cell_area $inst]}]
+        }
+    }
+    return $causes
+}
+
+# STAGE FIGURES
+# One file of figures for each stage from the clock tree on: timing at both
+# corners, each tree, the cells and the hold buffers. Figures that the stage
+# measured itself (overflow, router violations) come in extra.
+proc stage_figures {stage {extra {}}} {
+    lassign $::flow(corners) slow fast
+    set dir $::flow(build)/reports
+    file mkdir $dir
+    set lines {}
+    lappend lines [list setup_wns_${slow}_ps [format %.1f [worst_slack -max -scene $slow]]]
+    lappend lines [list setup_tns_${slow}_ps [format %.1f [total_negative_slack -max -scene $slow]]]
+    lappend lines [list hold_wns_${fast}_ps [format %.1f [worst_slack -min -scene $fast]]]
+    lappend lines [list hold_tns_${fast}_ps [format %.1f [total_negative_slack -min -scene $fast]]]
+    lappend lines [list hold_wns_${slow}_ps [format %.1f [worst_slack -min -scene $slow]]]
+
+    # With scan_mode free, its input delay reaches the tree through the root
+    # muxes and spoils the late sclk arrivals, so sclk is measured with
+    # scan_mode held at 1, as in shift.
+    foreach clock [concat $::flow(functional_clocks) sclk] {
+        if {$clock eq "sclk"} {
+            set_case_analysis 1 [get_ports scan_mode]
+        }
+        set figures [clock_figures $clock $slow]
+        foreach key {mean least most skew} {
+            lappend lines [list ${clock}_insertion_${key}_${slow}_ps [format %.1f [dict get $figures $key]]]
+        }
+    }
+    unset_case_analysis [get_ports scan_mode]
+
+    set block [ord::get_db_block]
+    set area 0.0
+    set cells 0
+    set slvt 0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [is_physical_only $master]} continue
+        incr cells
+        set area [expr {$area + [cell_area $inst]}]
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr slvt
+        }
+        if {$master in $::flow(hold_cells)} {
+            incr hold_count
+            set hold_area [expr {$hold_area + [cell_area $inst]}]
+        }
+    }
+    lappend lines [list standard_cells $cells]
+    lappend lines [list standard_cell_area_um2 [format %.2f $area]]
+    lappend lines [list slvt_cells $slvt]
+    lappend lines [list slvt_share [format %.4f [expr {double($slvt) / $cells}]]]
+    lappend lines [list hold_buffers $hold_count]
+    lappend lines [list hold_buffer_area_um2 [format %.2f $hold_area]]
+    lappend lines [list hold_buffer_share [format %.4f [expr {$hold_area / $area}]]]
+    lappend lines [list hold_buffer_budget_um2 [format %.2f [expr {$::flow(hold_budget) * $area}]]]
+    if {$hold_count} {
+        dict for {cause figures} [hold_buffer_causes $fast] {
+            lappend lines [list hold_buffers_$cause [dict get $figures count]]
+            lappend lines [list hold_buffer_area_${cause}_um2 [format %.2f [dict get $figures area]]]
+        }
+    }
+    foreach {key value} $extra {
+        lappend lines [list $key $value]
+    }
+
+    # TARGETS
+    set figures [dict create {*}[concat {*}$lines]]
+    foreach clock $::flow(functional_clocks) {
+        if {[dict get $figures ${clock}_insertion_mean_${slow}_ps] > $::flow(insertion_limit)} {
+            puts "WARNING: $stage: $clock insertion is over $::flow(insertion_limit) ps"
+        }
+        if {[dict get $figures ${clock}_insertion_skew_${slow}_ps] > $::flow(skew_limit)} {
+            puts "WARNING: $stage: $clock skew is over $::flow(skew_limit) ps"
+        }
+    }
+    if {$slvt > $::flow(slvt_limit) * $cells} {
+        puts "WARNING: $stage: SLVT cells are over [expr {100 * $::flow(slvt_limit)}]% of the cells"
+    }
+    if {$hold_area > $::flow(hold_budget) * $area} {
+        puts "WARNING: $stage: hold buffers are over [expr {100 * $::flow(hold_budget)}]% of the cell area"
+    }
+
+    set channel [open $dir/$stage.txt w]
+    foreach line $lines {
+        puts $channel [format "%-36s %s" {*}$line]
+        puts "FIGURE $stage [format "%-36s %s" {*}$line]"
+    }
+    close $channel
+    report_checks -path_delay max -scene $slow -group_path_count 10 -digits 1 -fields {slew cap fanout} > $dir/${stage}_setup_paths.txt
+    report_checks -path_delay min -scene $fast -group_path_count 10 -digits 1 > $dir/${stage}_hold_paths.txt
 }

@@ -45,6 +45,7 @@ set flow(ingress_instances) {u_ingress.*}
 set flow(ingress_band_density) 0.5
 set flow(ingress_band_min) 5.4
 set flow(macro_grid_y) 2.16
+set flow(macro_back_space) 0.054
 
 # POWER
 set flow(rail_width) 0.018
@@ -82,3 +83,45 @@ set flow(max_layer) M7
 set flow(clock_min_layer) M4
 set flow(place_density) 0.60
 set flow(report_paths) 20
+
+# CORNERS
+# From the clock tree on, setup is timed at SS and hold at FF. The FF views
+# are the SS files of the same release; the macro's typical view serves both.
+set flow(corners) {ss ff}
+set flow(hold_libs) [lmap lib $flow(libs) { string map {_SS_ _FF_} $lib }]
+
+# CLOCK TREE
+set flow(functional_clocks) {cclk fclk rclk}
+set flow(clock_roots) {cclk u_cclk_mux.u_root fclk u_fclk_mux.u_root rclk u_rclk_mux.u_root}
+set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
+set flow(clock_wire_layer) M5
+set flow(tree_max_skew) 50
+set flow(skew_limit) 80
+set flow(insertion_limit) 350
+set flow(balance_tolerance) 6
+set flow(clock_pad_buffer) BUFx4_ASAP7_75t_L
+set flow(scan_clock_buffer) BUFx12f_ASAP7_75t_L
+set flow(scan_leg_buffer) BUFx4_ASAP7_75t_L
+set flow(max_pad_buffers) 12
+set flow(balance_trims) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# TIMING REPAIR
+set flow(setup_margin) 0
+set flow(hold_margin) 10
+set flow(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set flow(hold_budget) 0.08
+set flow(slvt_limit) 0.28
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and clocks M4 to M7 (PLACEMENT); nothing goes above M7.
+set flow(layer_adjustments) {M2 0.25 M3 0.25 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
+set flow(congestion_iterations) 50
+
+# DETAILED ROUTE
+set flow(route_seed) 1
+set flow(route_time_limit) 3600
+
+# FINISH
+set flow(fill_cells) [concat {*}[lmap vt $flow(vts) { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set flow(extraction_rules) $flow(platform)/rcx_patterns.rules

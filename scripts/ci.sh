@@ -1,0 +1,51 @@
+#!/bin/bash
+# Runs every CI step, goes on after a failure, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL"
+    fi
+}
+
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/ftc.toml "$@" --out "$out" | tail -25
+    local verdict
+    verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$out/report.json" 2>/dev/null)
+    echo "verdict: ${verdict:-none}"
+    case "$verdict" in
+        PASS|PARTIAL|OPEN) return 0 ;;
+        *) return 1 ;;
+    esac
+}
+
+# FUNCTION
+step "function (lock, design, bench, mutants)" \
+    signoff_step build/signoff/ci-function --only lock,design,bench,mutants -j 8
+
+# FLOW THROUGH PLACEMENT
+step "flow through placement, with its checks" make ci-flow
+step "equivalence of the placed netlist with the RTL" make equivalence
+step "early sign-off on the placed design" \
+    signoff_step build/signoff/ci-early --early build/pnr/placed.def -j 8
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
