@@ -1754,6 +1754,32 @@ module ftc_tb;
       ready_percent = 80;
       gap_high = 2;
       wait_cycles(CCLK, 2000);
+      traffic_on = 1'b0;
+      wait_traffic_idle();
+
+      // counters past 2^16 and 2^17
+      // Fresh fields of one bank per group give 7 conflicts a flit, and ten
+      // fields kept in banks 4 and 5 give 15 hits a flit, so 9500 pairs carry
+      // every counter out of its low 16 bits. The final snapshot must match.
+      ready_mode = READY_ALWAYS;
+      begin
+        bit [63:0] kept[10];
+        for (int i = 0; i < 10; i++) kept[i] = new_field(i < ENTRIES ? 4 : 5);
+        for (int pair = 0; pair < 9500; pair++) begin
+          SentFlit item;
+          for (int s = 0; s < SLOTS; s++) fields[s] = new_field(s / GROUP_SLOTS);
+          item = fields_item(fields);
+          if (pair % 32 == 31) item.gap = 4;
+          send_directed(item);
+          for (int s = 0; s < SLOTS; s++) fields[s] = kept[s % 10];
+          send_directed(fields_item(fields));
+          if (pair % 500 == 499) wait_traffic_idle();
+        end
+        wait_traffic_idle();
+        wait_traced(5000.0);
+      end
+      if (total_conflicts < 65536 || total_hits < 131072 || total_literals < 131072)
+        fail("counter", $sformatf("hit %0d literal %0d conflict %0d do not pass the low 16 bits", total_hits, total_literals, total_conflicts));
       finish_run();
     endtask
 
@@ -2163,6 +2189,12 @@ module ftc_tb;
         traffic_on = 1'b1;
         ready_mode = round % 4 == 2 ? READY_RANDOM : READY_ALWAYS;
         ready_percent = 70;
+
+        // Settings applied before the reset must not return after it. One
+        // apply a round makes the number of commands before a reset both
+        // even and odd across the rounds.
+        apply_settings(random_settings());
+        wait_applied(3000.0);
         wait_cycles(CCLK, random_range(100, 400));
         if (held_low) begin
           ready_mode = READY_LOW;
