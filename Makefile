@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -162,3 +162,9 @@ picture: $(PNR_DIR)/placed.def
 	env PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD))/picture/placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(abspath $(BUILD))/picture/log.txt 2>&1
 	cp $(abspath $(BUILD))/picture/placed.png runs/placed.png
+
+# SIGN-OFF
+# Rebuilds the layout to GDS where its inputs changed, then runs the whole
+# sign-off. The project's own checks join here as they are written.
+signoff: final
+	signoff run signoff/ftc.toml -j $(THREADS)

@@ -49,3 +49,28 @@ name = ["scan_*", "ing_*", "egr_*", "ring_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.wr_gray", "u_ingress.writer_hold", "u_ingress.writer_halted", "u_ingress.drop_gray"]
+reason = "Gray write pointer and dropped-flit count, and the front end's hold and halted flags, each into a two-flop synchronizer on cclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reader.rd_gray", "u_reader.reader_hold", "u_reader.reader_halted"]
+reason = "Gray read pointer and the reader's hold and halted flags, each into a two-flop synchronizer on fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cmd_toggle", "u_ring.ring_in_reset", "u_counters.ack_toggle", "u_counters.core_in_reset"]
+reason = "request and acknowledge toggles and the two reset flags between the ring and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cmd_apply", "u_ring.cmd_snapshot", "u_ring.cmd_enable", "u_ring.cmd_map"]
+reason = "held command and settings, taken by the core when its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snap_hit", "u_counters.snap_literal", "u_counters.snap_conflict", "u_counters.snap_drop"]
+reason = "held counter snapshot, read by the ring only while its synchronized acknowledge toggle shows no command in flight"

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup slack is at
+the slow corner (SS) with 5% derates and 30 ps of uncertainty, hold slack at
+the fast corner (FF) once a clock tree exists, else at SS with ideal clocks.
+Area is standard-cell area. Figures from before the first commit of the
+RTL rest on the working copy of that time and say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``r01_first_synthesis``
+     - before ``6aa206a``
+     - synthesis
+     - 13 (estimate)
+     -
+     -
+     -
+     -
+     - 60,146
+     - 9,968
+   * - ``r02_trial_placement``
+     - before ``6aa206a``
+     - placement, ENTRIES 8
+     - -104.8
+     - -4,031
+     - 10.7
+     -
+     -
+     - 59,988
+     - 9,003
+   * - ``r03_placement_entries5``
+     - ``8814920``
+     - placement, ENTRIES 5
+     - 3.4
+     - 0.0
+     - 6.1
+     -
+     -
+     - 50,101
+     - 7,732
