@@ -156,12 +156,16 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(STAMPS)
 
 # PICTURE
-# A PNG of the placed layout for the README, drawn by OpenROAD in batch mode.
-picture: $(PNR_DIR)/placed.def
+# PNGs of the placed and the routed layout for the README, drawn by OpenROAD
+# in batch mode.
+draw = env PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(BUILD))/picture/$(2).png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(abspath $(BUILD))/picture/$(2).log 2>&1 \
+	&& cp $(abspath $(BUILD))/picture/$(2).png runs/$(2).png
+
+picture: $(PNR_DIR)/placed.def $(PNR_DIR)/final.def
 	@mkdir -p $(abspath $(BUILD))/picture
-	env PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD))/picture/placed.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(abspath $(BUILD))/picture/log.txt 2>&1
-	cp $(abspath $(BUILD))/picture/placed.png runs/placed.png
+	$(call draw,$(PNR_DIR)/placed.def,placed)
+	$(call draw,$(PNR_DIR)/final.def,routed)
 
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, then runs the whole

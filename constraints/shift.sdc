@@ -36,6 +36,9 @@ set inputs [get_ports {scan_en scan_in[*] ing_* egr_ready ring_in_* ring_node_id
 set outputs [get_ports {scan_out[*] egr_valid egr_data[*] egr_side[*] ring_out_*}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# The front end and the trace writer hold their outputs for 30 ps in every
+# mode, so the bus inputs keep the functional minimum here too.
+set_input_delay {*}$outside -min 30 [get_ports {ing_* egr_ready}]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

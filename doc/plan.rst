@@ -335,3 +335,64 @@ Every crossing has ``set_max_delay -ignore_clock_latency`` of 900 ps from the
 launching registers to the first synchronizer stage or the held register,
 below both periods, and ``set_false_path -hold`` on the same pairs (design
 review R8).
+
+Floorplan
+---------
+
+The outline follows the data flow along the south edge, from the ingress
+pins in the west to the egress pins in the east. Its size is derived from the
+netlist by the floorplan stage.
+
+- The core holds the standard cells at their scan-flop area and the eight
+  macros at 53% utilization. At ENTRIES 5 that is (7,732 + 1,873) / 0.53 =
+  18,123 um2.
+- The core is 2:1 with the south edge long, its height on the 0.27 um row
+  grid, with 2.16 um between core and die: a core of 192.78 x 94.23 um and
+  a die of 197.10 x 98.55 um (52.9% utilization).
+- The 1,062 south pins are on M5. The ingress bus takes the west part, byte
+  0 of ``ing_data`` westmost and ``ing_valid`` and ``ing_first`` at its west
+  end. The egress bus takes the east part in the same order, with
+  ``egr_valid``, ``egr_ready`` and ``egr_side`` at its west end. ``fclk``
+  sits at the south-west end and ``cclk`` between the buses. The ring, test,
+  reset and other clock pins are on the north edge. The pin order file is
+  written by the pin stage.
+- The eight macros stand in one row 8.64 um above the south edge, above the
+  ingress pins, macro ``k`` over ingress bytes ``8k`` to ``8k+7``. They are
+  placed in MY and R0 pairs whose pin edges face a shared channel. Each
+  macro has 78 switching inputs (the write mask is tied), and the channel is
+  sized for five hold buffers on each at half density, 10.81 um between pin
+  edges. The pairs stand back to back with a small gap that the router can
+  clear, 27.59 um apart. A band of 5.4 um under the row holds the capture
+  register of the ingress bus.
+- The supply uses M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps,
+  which are the block's supply pins. M5 straps cross each macro's M4 supply
+  bars. Signals route on M2 to M7, clocks on M4 to M7.
+
+Clock trees
+-----------
+
+Each functional tree starts at its root mux and reaches the registers, the
+clock gates and the macro clock pins. The macros' write clocks belong to the
+``fclk`` tree and their read clocks to the ``cclk`` tree behind the reader's
+gate, and both stay within the register tree's spread. The three trees are
+built with a 50 ps skew bound, and the shorter ones are padded at the root to
+the longest one's mean insertion. The ``sclk`` legs from the port to the three
+muxes are balanced by hand. In ``shift`` all three trees then run on ``sclk``
+within the skew budget, which keeps the hold fixes between trees few (design
+review R7).
+
+The targets at SS are 350 ps of insertion and 80 ps of skew within a domain.
+Hold is repaired at FF from the flow SDC, which leaves ``scan_en`` and
+``scan_mode`` free, with a named list of hold buffer cells. The budget for
+hold buffers is 8% of the standard-cell area.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and 16 chains
+are stitched by location after global placement. A chain stays in one
+domain where the counts allow. At ENTRIES 5 there are 10,115 flops in chains
+of 632 to 633, and two chains change domain once, each through a lockup
+latch on the launching tree. No chain ends on a synchronizer's first stage.
+Because the scan flop has only an inverting output, the data inverts at
+each flop along a chain.

@@ -50,3 +50,26 @@ RTL rest on the working copy of that time and say so.
      -
      - 50,101
      - 7,732
+   * - ``r05_routed``
+     - ``dad837f``
+     - GDS
+     - 114.3
+     - 0.0
+     - 6.2
+     - 0
+     - 0
+     - 59,707
+     - 8,537
+   * - ``r06_first_signoff``
+     - ``dad837f`` layout
+     - whole sign-off, both modes, SS TT FF
+     - 118.5
+     - 0.0
+     - 3.7
+     - 0
+     - 0
+     - 59,707
+     - 8,537
+
+``r04_mutants`` records the mutant run and its survivors, which are not a
+flow run. ``signoff.csv`` holds the figures of the second run of ``r06``.

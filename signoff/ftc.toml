@@ -43,7 +43,13 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
-# In shift only sclk runs, and every port is timed against it.
+# In shift only sclk runs, and every port is timed against it. The bus
+# neighbours hold their outputs 30 ps in every mode.
+[[timing.port]]
+name = ["ing_*", "egr_ready"]
+modes = ["shift"]
+input_ns = [0.030, 4.0]
+
 [[timing.port]]
 name = ["scan_*", "ing_*", "egr_*", "ring_*"]
 modes = ["shift"]
@@ -74,3 +80,9 @@ reason = "held command and settings, taken by the core when its synchronized req
 scheme = "qualified"
 from = ["u_counters.snap_hit", "u_counters.snap_literal", "u_counters.snap_conflict", "u_counters.snap_drop"]
 reason = "held counter snapshot, read by the ring only while its synchronized acknowledge toggle shows no command in flight"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, on the launching tree"
