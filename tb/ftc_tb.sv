@@ -334,7 +334,7 @@ module ftc_tb;
       $finish;
     endfunction
 
-    // RANDOM HELPERS
+    // RANDOM DRAWS
     function automatic int random_range(int low, int high);
       return low + int'($urandom % (high - low + 1));
     endfunction
@@ -2081,7 +2081,7 @@ module ftc_tb;
       finish_run();
     endtask
 
-    // RESET HELPERS
+    // RESET ROUTINES
     // Releases the fclk reset a quarter period after a falling edge, no earlier
     // than the given time, with beat 0 of a flit on the first rising edge.
     task automatic fclk_release_with_beat(realtime earliest);
