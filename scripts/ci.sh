@@ -35,8 +35,8 @@ signoff_step() {
 }
 
 # FUNCTION
-step "function (lock, design, bench, mutants)" \
-    signoff_step build/signoff/ci-function --only lock,design,bench,mutants -j 8
+step "function (lock, design, bench, coverage, mutants)" \
+    signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 
 # FLOW THROUGH PLACEMENT
 step "flow through placement, with its checks" make ci-flow
