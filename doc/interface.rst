@@ -335,7 +335,8 @@ valid word passes unchanged. After a cycle with ``ring_in_valid`` low,
 ``ring_out_valid`` is 0 and the other ``ring_out_*`` fields keep their last
 values. An access to an offset that the table does not list sets
 ``done``, writes nothing and reads 0. While ``rclk`` is in reset
-``ring_out_valid`` is 0 and ring words are lost.
+``ring_out_valid``, ``ring_out_write`` and ``ring_out_done`` are 0 and ring
+words are lost.
 
 Offsets are ``addr[11:0]``, one 32-bit register each.
 

@@ -221,7 +221,8 @@ module ftc_ring_node (
     ring_out_valid <= ring_in_valid & ~rst;
   end
 
-  // An invalid word leaves the other fields as they were, in reset too.
+  // An invalid word leaves the other fields as they were. Reset clears write
+  // and done, so that no control bit of the word is unknown after reset.
   ftc_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (ring_in_valid | rst),
@@ -230,9 +231,17 @@ module ftc_ring_node (
   );
 
   always_ff @(posedge word_clk) begin
-    if (ring_in_valid) begin
+    if (rst) begin
+      ring_out_write <= 1'b0;
+      ring_out_done <= 1'b0;
+    end else if (ring_in_valid) begin
       ring_out_write <= ring_in_write;
       ring_out_done <= ring_in_done | access;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (ring_in_valid) begin
       ring_out_addr <= ring_in_addr;
       ring_out_data <= (access & ~ring_in_write) ? read_data : ring_in_data;
     end
