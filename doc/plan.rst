@@ -340,12 +340,12 @@ Floorplan
 ---------
 
 The outline follows the data flow along the south edge, from the ingress
-pins in the west to the egress pins in the east. Its size is derived from the
-netlist by the floorplan stage.
+pins in the west to the egress pins in the east. Its size was derived from
+the netlist as below and is fixed since RTL freeze.
 
 - The core holds the standard cells at their scan-flop area and the eight
-  macros at 53% utilization. At ENTRIES 5 that is (7,732 + 1,873) / 0.53 =
-  18,123 um2.
+  macros at 53% utilization. At ENTRIES 5 that is (7,738 + 1,873) / 0.53 =
+  18,134 um2.
 - The core is 2:1 with the south edge long, its height on the 0.27 um row
   grid, with 2.16 um between core and die: a core of 192.78 x 94.23 um and
   a die of 197.10 x 98.55 um (52.9% utilization).
@@ -367,6 +367,15 @@ netlist by the floorplan stage.
 - The supply uses M1 and M2 rails, M5 and M6 straps at 5.4 um and M7 straps,
   which are the block's supply pins. M5 straps cross each macro's M4 supply
   bars. Signals route on M2 to M7, clocks on M4 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``31d1449``, whose last change clears the ring
+word's write and done bits in reset. From then on the outline is fixed at a
+core of 192.78 x 94.23 um and a die of 197.10 x 98.55 um (19,424 um2), and
+the floorplan stage only reports the size that the netlist would give. A
+later change to the function is made as an ECO on the frozen design.
 
 Clock trees
 -----------

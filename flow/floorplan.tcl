@@ -30,7 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # CORE AND DIE
 # The die has the aspect a (south edge long) and a margin m all round, so a core
-# of height H is aH + 2m(a-1) wide, and H solves aH^2 + 2m(a-1)H = A.
+# of height H is aH + 2m(a-1) wide, and H solves aH^2 + 2m(a-1)H = A. The outline
+# is fixed since RTL freeze, so the derived size is only reported.
 set margin $flow(core_space)
 set aspect $flow(aspect)
 set site [[lindex [$db getLibs] 0] findSite $flow(site)]
@@ -40,6 +41,8 @@ set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
 set core_height [snap $core_height $row]
 set core_width [expr {$aspect * $core_height + $linear}]
+puts "FLOORPLAN derived core: [format %.3f $core_width] x [format %.3f $core_height] um"
+lassign $flow(core_size) core_width core_height
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -48,7 +51,7 @@ puts "FLOORPLAN standard cells after scan swap: [format %.1f $cell_area] um2 ($f
 puts "FLOORPLAN macros: [format %.1f $macro_area] um2"
 puts "FLOORPLAN core target: ([format %.1f $cell_area] + [format %.1f $macro_area]) / $flow(utilization) = [format %.1f $core_target] um2"
 puts "FLOORPLAN core height: with a = $aspect and m = $margin um, on the $row um row grid = [format %.3f $core_height] um"
-puts "FLOORPLAN core: [format %.3f $core_width] x [format %.3f $core_height] um = [format %.1f [expr {$core_width * $core_height}]] um2, utilization [format %.4f $utilization]"
+puts "FLOORPLAN fixed core: [format %.3f $core_width] x [format %.3f $core_height] um = [format %.1f [expr {$core_width * $core_height}]] um2, utilization [format %.4f $utilization]"
 puts "FLOORPLAN die: [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.4f [expr {$die_width / $die_height}]]"
 
 initialize_floorplan -site $flow(site) \

@@ -25,6 +25,8 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* ICGx*D
 
 # FLOORPLAN
 set flow(utilization) 0.53
+# The outline was derived from the netlist below and fixed at RTL freeze.
+set flow(core_size) {192.78 94.23}
 set flow(aspect) 2.0
 set flow(core_space) 2.16
 set flow(site) asap7sc7p5t
