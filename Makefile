@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff views own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -106,6 +106,25 @@ route: $(PNR_DIR)/13_detail_route.odb
 gds: $(PNR_DIR)/final.gds
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
 
+# HAND-OFF VIEWS
+# LEF, SPEF and a Liberty model for each mode at SS and FF, each written in a
+# session of its own, and the mode constraints as the timer reads them.
+VIEW_DIR := $(PNR_DIR)/views
+VIEWS := func_ss func_ff shift_ss shift_ff
+$(STAMPS)/views: $(PNR_DIR)/14_finish.odb FORCE
+	$(call stamp,$@,$< flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),)
+
+$(VIEW_DIR)/ftc_%.lib: $(STAMPS)/views
+	@mkdir -p $(PNR_DIR)/logs
+	env VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(call layout,flow/views.tcl,$(PNR_DIR)/logs/views_$*.log) > /dev/null
+
+$(VIEW_DIR)/ftc.lef $(VIEW_DIR)/ftc.spef: $(VIEW_DIR)/ftc_func_ss.lib
+	@test -s $@ || { echo "$@ was not written with the SS view"; exit 1; }
+
+views: $(foreach view,$(VIEWS),$(VIEW_DIR)/ftc_$(view).lib) $(VIEW_DIR)/ftc.lef $(VIEW_DIR)/ftc.spef final
+	@ls -l $(VIEW_DIR)/ftc* $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/pin_order.csv
+
 # CI
 # The test command: the function checks, the flow through placement, the
 # equivalence check and the early sign-off, with one summary line.
@@ -167,8 +186,74 @@ picture: $(PNR_DIR)/placed.def $(PNR_DIR)/final.def
 	$(call draw,$(PNR_DIR)/placed.def,placed)
 	$(call draw,$(PNR_DIR)/final.def,routed)
 
+# SCAN SHIFT
+# A random pattern is shifted through every chain of the routed netlist. Each
+# scan_out must follow its scan_in by the chain's length, with its polarity,
+# and every listed cell must hold its bit. The bad case skips one flop.
+SCAN_DIR := $(abspath $(BUILD))/scan_shift
+scan-shift: $(PNR_DIR)/final.v
+	@mkdir -p $(SCAN_DIR)/skip_flop
+	@tclsh tests/cases/scan_skip_flop.tcl $(PNR_DIR)/chains.txt $< $(SCAN_DIR)/skip_flop/final.v
+	@$(call expect_failure,$(call scan_shift_sim,$(SCAN_DIR)/skip_flop/final.v,$(PNR_DIR)/chains.txt,$(SCAN_DIR)/skip_flop),$(SCAN_DIR)/skip_flop/sim.log,chain 5 does not shift as listed)
+	@echo "scan-shift: the bad case failed as it must"
+	@$(call scan_shift_sim,$<,$(PNR_DIR)/chains.txt,$(SCAN_DIR))
+
+# FOUR-STATE RESET
+# The testbench runs on the RTL and on the routed netlist, after its bad case
+# has failed as it must.
+RESET_X_DIR := $(abspath $(BUILD))/reset_x
+RESET_X_FILES := $(abspath models/fakeregfile_64x64.sv tb/reset_x_tb.sv) -v $(RESET_X_DIR)/cells.v
+
+reset-x: $(PNR_DIR)/final.v
+	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
+	@tclsh scripts/cell_models.tcl $(RESET_X_DIR)/cells.v
+	@printf '%s\n' $(abspath $(RTL_FILES)) $(RESET_X_FILES) > $(RESET_X_DIR)/rtl.f
+	@printf '%s\n' $(PNR_DIR)/final.v $(RESET_X_FILES) > $(RESET_X_DIR)/netlist.f
+	@$(call expect_failure,$(call reset_x_sim,$(RESET_X_DIR)/rtl.f,$(RESET_X_DIR)/case_no_core_reset.log,\
+		-f tests/cases/reset_x_no_core_reset.f),$(RESET_X_DIR)/case_no_core_reset.log,reset_x: egr_valid is x)
+	@echo "reset-x: the bad case failed as it must"
+	@failed=0; for view in rtl netlist; do \
+		if $(call reset_x_sim,$(RESET_X_DIR)/$$view.f,$(RESET_X_DIR)/$$view.log,) \
+			&& grep -q '^reset_x: PASS' $(RESET_X_DIR)/$$view.log; then echo "reset-x $$view: pass"; \
+		else grep 'reset_x: ' $(RESET_X_DIR)/$$view.log || tail -5 $(RESET_X_DIR)/$$view.log; \
+			echo "reset-x $$view: FAIL"; failed=1; fi; \
+	done; exit $$failed
+
+# TARGETS
+# The specification's targets that sign-off does not measure, on the routed
+# database, and each target's bad case, which must fail with its own message.
+TARGETS_DIR := $(abspath $(BUILD))/targets
+check_targets = $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/$(1).log)
+target_case = $(call expect_failure,env CHECK_CASE=tests/cases/$(1).tcl \
+	$(call check_targets,case_$(1)),$(TARGETS_DIR)/case_$(1).log,$(2))
+
+check-targets: $(PNR_DIR)/6_scan_swap.odb $(PNR_DIR)/14_finish.odb
+	@mkdir -p $(TARGETS_DIR)
+	@$(call check_targets,check_targets) > /dev/null || { grep '^ERROR' $(TARGETS_DIR)/check_targets.log; exit 1; }
+	@cat $(PNR_DIR)/reports/targets.txt $(PNR_DIR)/reports/hold_buffers.txt
+
+check-targets-cases: $(PNR_DIR)/6_scan_swap.odb $(PNR_DIR)/14_finish.odb
+	@mkdir -p $(TARGETS_DIR)
+	@$(call target_case,cells_to_slvt,SLVT cells are)
+	@$(call target_case,chain_si_swapped,scan flops are on no chain)
+	@$(call target_case,scan_flops_upsized,is not 53%)
+	@$(call target_case,clock_root_delayed,func_cclk insertion)
+	@$(call target_case,clock_leaf_delayed,func_cclk skew)
+	@$(call target_case,hold_buffers_over_budget,hold buffers take)
+	@echo "check-targets: 6 bad cases failed as they must"
+
 # SIGN-OFF
-# Rebuilds the layout to GDS where its inputs changed, then runs the whole
-# sign-off. The project's own checks join here as they are written.
+# Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off
+# and then the project's own checks. Every part runs even when one before it
+# fails, and the target fails if any did.
+OWN_CHECKS := scan-shift reset-x check-targets check-targets-cases
+own-checks: $(OWN_CHECKS)
+
+# After a change that moves the main figures, run with SIGNOFF_FLAGS=--record
+# and commit runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run signoff/ftc.toml -j $(THREADS)
+	@status=0; \
+	signoff run signoff/ftc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status

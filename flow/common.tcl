@@ -377,6 +377,25 @@ proc cell_area {inst} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# Standard cells, their area, SLVT cells and the named hold buffers.
+proc cell_tally {} {
+    set tally [dict create cells 0 area 0.0 slvt 0 hold_count 0 hold_area 0.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [is_physical_only $master]} continue
+        dict incr tally cells
+        dict set tally area [expr {[dict get $tally area] + [cell_area $inst]}]
+        if {[string match *_ASAP7_75t_SL $master]} {
+            dict incr tally slvt
+        }
+        if {$master in $::flow(hold_cells)} {
+            dict incr tally hold_count
+            dict set tally hold_area [expr {[dict get $tally hold_area] + [cell_area $inst]}]
+        }
+    }
+    return $tally
+}
+
 # HOLD BUFFERS
 # Loads behind a chain of buffers.
 proc loads_behind {inst} {
@@ -498,25 +517,8 @@ proc stage_figures {stage {extra {}}} {
     }
     unset_case_analysis [get_ports scan_mode]
 
-    set block [ord::get_db_block]
-    set area 0.0
-    set cells 0
-    set slvt 0
-    set hold_area 0.0
-    set hold_count 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || [is_physical_only $master]} continue
-        incr cells
-        set area [expr {$area + [cell_area $inst]}]
-        if {[string match *_ASAP7_75t_SL $master]} {
-            incr slvt
-        }
-        if {$master in $::flow(hold_cells)} {
-            incr hold_count
-            set hold_area [expr {$hold_area + [cell_area $inst]}]
-        }
-    }
+    set tally [cell_tally]
+    dict with tally {}
     lappend lines [list standard_cells $cells]
     lappend lines [list standard_cell_area_um2 [format %.2f $area]]
     lappend lines [list slvt_cells $slvt]
