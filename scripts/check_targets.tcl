@@ -231,7 +231,8 @@ clock_targets shift_sclk $arrivals
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through the SI pins and lockup
-# latches to its scan_out port. Buffers in between are passed through.
+# latches to its scan_out port. Buffers and inverters in between are passed
+# through, because timing repair may put an inverter pair on a chain link.
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -243,7 +244,7 @@ proc scan_loads {net} {
             lappend found $inst
         } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
             lappend found $inst
-        } elseif {[string match BUF* $master] || [string match HB* $master]} {
+        } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[scan_loads $output]
