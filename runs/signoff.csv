@@ -1,15 +1,15 @@
 name,figure,value
 ftc,bench_cycles_per_flit,3.999
-ftc,cell_area_um2,8536.93
+ftc,cell_area_um2,8462.25
 ftc,core_area_um2,18165.7
 ftc,die_area_um2,19424.2
 ftc,excepted_endpoints,240
 ftc,exceptions,26
-ftc,hold_slack_ns,0.003656
+ftc,hold_slack_ns,0.006304
 ftc,max_delays_ns,0.9
 ftc,period_ns,1
-ftc,power_mw,88.4727
-ftc,setup_slack_ns,0.118455
-ftc,synth_cells,50093
+ftc,power_mw,87.7265
+ftc,setup_slack_ns,0.107281
+ftc,synth_cells,50246
 ftc,timed_endpoints,43123
-ftc,wire_length_um,478858
+ftc,wire_length_um,475137
