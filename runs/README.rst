@@ -80,6 +80,16 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 59,002
      - 8,462
+   * - ``r08_make_signoff``
+     - ``8c355b2`` layout
+     - ``make signoff``: whole sign-off and own checks
+     - 107.3
+     - 0.0
+     - 6.3
+     - 0
+     - 0
+     - 59,002
+     - 8,462
 
 ``r04_mutants`` records the mutant run and its survivors, which are not a
 flow run. ``signoff.csv`` holds the figures of ``r07``.
