@@ -146,6 +146,8 @@ CASE_LOG = $(PNR_DIR)/logs/case_$(1).log
 check-cases: $(PNR_DIR)/placed.def
 	@$(call expect_failure,env CHECK_CASE=tests/cases/ingress_pin_north.tcl \
 		$(call layout,scripts/check_floorplan.tcl,$(call CASE_LOG,ingress_pin_north)),$(call CASE_LOG,ingress_pin_north),is on the north edge)
+	@$(call expect_failure,env CHECK_CASE=tests/cases/chain_si_swapped_placed.tcl \
+		$(call layout,scripts/check_floorplan.tcl,$(call CASE_LOG,chain_si_swapped_placed)),$(call CASE_LOG,chain_si_swapped_placed),chain 5 has 533 flops in the layout)
 	@$(call expect_failure,$(call shift_clocks,SHIFT_SDC=tests/cases/shift_scan_en_at_port.sdc,$(call CASE_LOG,shift_scan_en_at_port)),$(call CASE_LOG,shift_scan_en_at_port),no sclk edge in shift)
 	@$(call expect_failure,env CASE=tests/cases/macro_overlap.tcl \
 		$(call layout,flow/check_case.tcl,$(call CASE_LOG,macro_overlap)),$(call CASE_LOG,macro_overlap),overlaps)
@@ -155,7 +157,7 @@ check-cases: $(PNR_DIR)/placed.def
 		$(call layout,flow/check_case.tcl,$(call CASE_LOG,name_matches_nothing)),$(call CASE_LOG,name_matches_nothing),matches nothing)
 	@$(call expect_failure,env CASE=tests/cases/nothing.tcl CASE_SDC=tests/cases/output_without_delay.sdc \
 		$(call layout,flow/check_case.tcl,$(call CASE_LOG,output_without_delay)),$(call CASE_LOG,output_without_delay),check_setup is not clean)
-	@echo "6 bad cases failed as they must"
+	@echo "7 bad cases failed as they must"
 
 # EQUIVALENCE
 # The last netlist of the CI flow, with the chains stitched and scan held off,

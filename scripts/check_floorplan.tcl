@@ -188,63 +188,14 @@ if {[dict size $lengths] != $flow(chains)} {
     fault "chain lengths $counts differ by more than [expr {round(100 * $flow(chain_balance))}]%"
 }
 # Each chain in the layout runs from scan_in[i] to scan_out[i] through its flops.
-proc follow {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-            lappend found [list scan $inst]
-        } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
-            lappend found [list lockup $inst]
-        } elseif {[string match BUF* $master]} {
-            lappend found [list buffer $inst]
-        }
-    }
-    return $found
-}
+source [file join [file dirname [info script]] scan_chain.tcl]
 set scan_flops 0
 for {set chain 0} {$chain < $flow(chains)} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set flops 0
-    set steps 0
-    while {$net ne $out && $steps < 100000} {
-        incr steps
-        set next {}
-        foreach item [follow $net] {
-            lassign $item kind inst
-            if {$kind eq "scan" || $kind eq "lockup"} {
-                set next $item
-                break
-            }
-            if {$kind eq "buffer" && [llength [follow [[$inst findITerm Y] getNet]]]} {
-                set next $item
-            }
-        }
-        if {![llength $next]} {
-            # The last flop may reach scan_out through an output buffer.
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-                    [[$inst findITerm Y] getNet] eq $out} {
-                    set net $out
-                }
-            }
-            if {$net ne $out} {
-                fault "chain $chain breaks after $flops flops"
-            }
-            break
-        }
-        lassign $next kind inst
-        switch $kind {
-            scan { incr flops; set net [[$inst findITerm QN] getNet] }
-            lockup { set net [[$inst findITerm Q] getNet] }
-            buffer { set net [[$inst findITerm Y] getNet] }
-        }
+    lassign [trace_chain $block $chain] members problem
+    if {$problem ne ""} {
+        fault $problem
     }
+    set flops [chain_flops $members]
     if {$flops != [dict get $lengths $chain]} {
         fault "chain $chain has $flops flops in the layout and [dict get $lengths $chain] in $chains_file"
     }

@@ -230,80 +230,23 @@ foreach clock $flow(functional_clocks) {
 clock_targets shift_sclk $arrivals
 
 # SCAN CHAINS
-# Each chain is followed from its scan_in port through the SI pins and lockup
-# latches to its scan_out port. Buffers and inverters in between are passed
-# through, because timing repair may put an inverter pair on a chain link.
-proc scan_loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-            lappend found $inst
-        } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
-            lappend found $inst
-        } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend found {*}[scan_loads $output]
-            }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            lappend found $bterm
-        }
-    }
-    return $found
-}
-
-proc chain_fault {message} {
-    incr ::chain_faults
-    miss $message
-}
-
+source [file join [file dirname [info script]] scan_chain.tcl]
 set on_chain [dict create]
 set lengths {}
 set chain_faults 0
 for {set chain 0} {$chain < $flow(chains)} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        fail "scan_in\[$chain\] is missing or drives nothing"
+    lassign [trace_chain $block $chain] members problem
+    if {[string match "scan_in*" $problem]} {
+        fail $problem
     }
-    set net [$port getNet]
-    set flops 0
-    while 1 {
-        set loads [scan_loads $net]
-        if {[llength $loads] != 1} {
-            chain_fault "chain $chain [expr {[llength $loads] ? "forks" : "breaks"}] after $flops flops"
-            break
-        }
-        set load [lindex $loads 0]
-        if {[string match *dbBTerm* $load]} {
-            if {[$load getName] ne "scan_out\[$chain\]"} {
-                chain_fault "chain $chain reaches [$load getName] after $flops flops"
-            }
-            break
-        }
-        set name [$load getName]
-        if {[dict exists $on_chain $name]} {
-            chain_fault "chain $chain meets $name a second time"
-            break
-        }
-        dict set on_chain $name $chain
-        if {[string match SDFH* [[$load getMaster] getName]]} {
-            incr flops
-            set net [[$load findITerm QN] getNet]
-        } else {
-            set net [[$load findITerm Q] getNet]
-        }
-        if {$net eq "NULL"} {
-            chain_fault "chain $chain ends open at $name"
-            break
-        }
+    if {$problem ne ""} {
+        incr chain_faults
+        miss $problem
     }
+    foreach inst $members {
+        dict set on_chain [$inst getName] $chain
+    }
+    set flops [chain_flops $members]
     puts "CHAIN $chain: $flops flops"
     lappend lengths $flops
 }
