@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff views own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff views mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -243,6 +243,13 @@ check-targets-cases: $(PNR_DIR)/6_scan_swap.odb $(PNR_DIR)/14_finish.odb
 	@$(call target_case,clock_leaf_delayed,func_cclk skew)
 	@$(call target_case,hold_buffers_over_budget,hold buffers take)
 	@echo "check-targets: 6 bad cases failed as they must"
+
+# MUTANT PROOFS
+# Formal proofs that four mutants which survive the testbench change nothing
+# where the ports are defined, each with a bad case that must fail. They take
+# about an hour on one thread and run outside CI and sign-off.
+mutant-proofs:
+	tests/cases/mutants/run.sh $(abspath $(BUILD))/mutant_proofs
 
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off

@@ -91,5 +91,5 @@ RTL rest on the working copy of that time and say so.
      - 59,002
      - 8,462
 
-``r04_mutants`` records the mutant run and its survivors, which are not a
-flow run. ``signoff.csv`` holds the figures of ``r07``.
+``r04_mutants`` records the mutant run and its survivors, and
+``r09_mutant_proofs`` the proofs for four of them; neither is a flow run. ``signoff.csv`` holds the figures of ``r07``.
