@@ -69,3 +69,9 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_flit"    # one flit per four core cycles, 64 GB/s
 max = 4.0
+
+# OUTLINE
+# 53% starting utilization on a 2:1 outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 19425
