@@ -5,10 +5,11 @@ read_constraints_with_tree
 
 set dir $flow(build)/reports
 file mkdir $dir
-# A route that has not closed within the time limit stops with its
-# violations, which the finish stage then refuses.
+# The route is bounded by its count of iterations and never by wall time, so
+# that a loaded machine gives the same wires. A route that has not closed by
+# then stops with its violations, which the finish stage refuses.
 detailed_route -output_drc $dir/route_drc.rpt -or_seed $flow(route_seed) -verbose 1 \
-    -droute_time_limit $flow(route_time_limit)
+    -droute_end_iter $flow(route_iterations)
 
 set channel [open $dir/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]

@@ -122,7 +122,7 @@ set flow(congestion_iterations) 50
 
 # DETAILED ROUTE
 set flow(route_seed) 1
-set flow(route_time_limit) 3600
+set flow(route_iterations) 64
 
 # FINISH
 set flow(fill_cells) [concat {*}[lmap vt $flow(vts) { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

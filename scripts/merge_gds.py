@@ -63,7 +63,12 @@ def main():
     if errors:
         return 1
 
-    result.write(args.out)
+    # No dates in the library header, so that one layout always gives the
+    # same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     cells = sum(1 for _ in result.each_cell())
     print(f"wrote {args.out}: {cells} cells under {args.top}")
     return 0
