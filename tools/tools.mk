@@ -11,8 +11,10 @@ synthesize = env SYNTH_DIR=$(abspath $(1)) ENTRIES=$(2) BY_UNIT=$(3) THREADS=$(T
 	$(GATESYN) --run-record $(abspath $(1))/run$(3).json tools/synth.tcl
 
 # LAYOUT
+# A deadline or checkpoint from the caller's environment would end long steps
+# by wall time or resume an older run, so both are cleared.
 # $(1): stage script, $(2): log file
-layout = env PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ftc.v \
+layout = env -u PNR_DEADLINE -u PNR_CHECKPOINT PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ftc.v \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # EQUIVALENCE
