@@ -437,14 +437,33 @@ proc functional_domain {pin} {
     return [lsort -unique $found]
 }
 
+# The interface of a port, or the unit of a cell pin.
+proc served_by {pin} {
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+        foreach {pattern interface} {
+            ing_* ingress egr_ready egr_ready egr_* egress ring_in_* ring_in ring_node_id* ring_in ring_out_* ring_out
+        } {
+            if {[string match $pattern $name]} {
+                return "$interface port"
+            }
+        }
+        return "$name port"
+    }
+    return [lindex [split [get_full_name [$pin instance]] .] 0]
+}
+
 # Each hold buffer gets one cause, in this order: a macro input among its loads,
 # a scan input or scan port on its worst hold path, functional clocks that
-# differ at the two ends of that path, and else other.
+# differ at the two ends of that path, and else other. A buffer of the cause
+# other is also counted under the port interface of its worst hold path, or
+# else under the unit of the path's end.
 proc hold_buffer_causes {scene} {
     set causes [dict create]
     foreach cause {macro_pin scan_path domain_crossing other} {
         dict set causes $cause [dict create count 0 area 0.0]
     }
+    set served [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $::flow(hold_cells)} continue
         set cause other
@@ -462,6 +481,7 @@ proc hold_buffer_causes {scene} {
                 }
             }
         }
+        set user "no hold path"
         if {$cause eq "other"} {
             set ends [find_timing_paths -path_delay min -scene $scene -group_path_count 1 \
                 -through [get_pins [$inst getName]/Y]]
@@ -478,13 +498,24 @@ proc hold_buffer_causes {scene} {
                         set cause domain_crossing
                     }
                 }
+                set user [served_by [expr {[$start is_top_level_port] ? $start : $finish}]]
             }
         }
         dict with causes $cause {
             incr count
             set area [expr {$area + [cell_area $inst]}]
         }
+        if {$cause eq "other"} {
+            if {![dict exists $served $user]} {
+                dict set served $user [dict create count 0 area 0.0]
+            }
+            dict with served $user {
+                incr count
+                set area [expr {$area + [cell_area $inst]}]
+            }
+        }
     }
+    dict set causes other served $served
     return $causes
 }
 

@@ -118,8 +118,13 @@ foreach cause {domain_crossing macro_pin scan_path other} {
         [expr {100 * [dict get $figures area] / $area}]]
 }
 puts $channel [format "%-16s %6d %10.2f %6.2f%%" total $hold_count $hold_area [expr {100 * $hold_area / $area}]]
-puts $channel [format "%-16s %6s %10.2f %6.2f%%" budget "" $budget [expr {100 * $flow(hold_budget)}]]
 puts $channel [format "%-16s %6d %10.2f" standard_cells $cells $area]
+puts $channel [format "%-16s %6s %10.2f %6.2f%%" budget "" $budget [expr {100 * $flow(hold_budget)}]]
+puts $channel ""
+puts $channel "other, by the port interface or unit of the worst hold path"
+dict for {user figures} [lsort -stride 2 -index 0 [dict get $causes other served]] {
+    puts $channel [format "  %-22s %6d %10.2f" $user [dict get $figures count] [dict get $figures area]]
+}
 close $channel
 if {![target hold_buffer_area_um2 [format %.2f $hold_area] [format %.2f $budget]]} {
     miss "hold buffers take [format %.2f $hold_area] um2, over [expr {round(100 * $flow(hold_budget))}]% of\
