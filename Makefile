@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff views mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff views port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -244,6 +244,24 @@ check-targets-cases: $(PNR_DIR)/6_scan_swap.odb $(PNR_DIR)/14_finish.odb
 	@$(call target_case,hold_buffers_over_budget,hold buffers take)
 	@echo "check-targets: 6 bad cases failed as they must"
 
+# PORT WINDOWS
+# The window of each neighbour's register clock, relative to the block's
+# mean, inside which the interface's port budgets hold in func at SS, TT and
+# FF. It reads the sign-off run's timing and parasitics, so it follows
+# make signoff, and times the port paths alone once a corner in openroad.
+SIGNOFF_DIR := $(abspath $(BUILD))/signoff/ftc
+interface_slacks = env SLACK_MODE=$(1) SLACK_CORNER=$(2) SLACK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	PNR_DIR=$(PNR_DIR) $(OPENROAD) -exit -no_init -threads 4 \
+	-log $(PNR_DIR)/logs/interface_slacks_$(1)_$(2).log flow/interface_slacks.tcl > /dev/null
+
+port-windows: $(PNR_DIR)/final.def
+	@test -s $(SIGNOFF_DIR)/parasitics/SS.spef || { echo "port-windows: no sign-off parasitics; run make signoff first"; exit 1; }
+	@pids=""; for corner in ss tt ff; do $(call interface_slacks,func,$$corner) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h '^ERROR' $(PNR_DIR)/logs/interface_slacks_func_*.log; exit 1; fi
+	@tclsh scripts/port_windows.tcl $(SIGNOFF_DIR)/timing/func $(PNR_DIR)/reports $(PNR_DIR)/reports/port_windows.txt
+	@cat $(PNR_DIR)/reports/port_windows.txt
+
 # MUTANT PROOFS
 # Formal proofs that four mutants which survive the testbench change nothing
 # where the ports are defined, each with a bad case that must fail. They take
@@ -252,8 +270,8 @@ mutant-proofs:
 	tests/cases/mutants/run.sh $(abspath $(BUILD))/mutant_proofs
 
 # SIGN-OFF
-# Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off
-# and then the project's own checks. Every part runs even when one before it
+# Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
+# the project's own checks and the port windows. Every part runs even when one before it
 # fails, and the target fails if any did.
 OWN_CHECKS := scan-shift reset-x check-targets check-targets-cases
 own-checks: $(OWN_CHECKS)
@@ -265,4 +283,5 @@ signoff: final
 	@status=0; \
 	signoff run signoff/ftc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory port-windows || status=1; \
 	exit $$status

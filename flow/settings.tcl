@@ -88,9 +88,11 @@ set flow(report_paths) 20
 
 # CORNERS
 # From the clock tree on, setup is timed at SS and hold at FF. The FF views
-# are the SS files of the same release; the macro's typical view serves both.
+# and TT libraries are the SS files' twins of the same release; the macro's
+# typical view serves every corner.
 set flow(corners) {ss ff}
 set flow(hold_libs) [lmap lib $flow(libs) { string map {_SS_ _FF_} $lib }]
+set flow(typical_libs) [lmap lib $flow(libs) { string map {_SS_ _TT_} $lib }]
 
 # CLOCK TREE
 set flow(functional_clocks) {cclk fclk rclk}
