@@ -96,6 +96,14 @@ package ftc_model_pkg;
     return value;
   endfunction
 
+  // Whether the settings can give this tag, whatever the banks hold.
+  function automatic bit tag_fits(settings_t settings, bit [63:0] field, bit [7:0] tag);
+    int bank = slot_bank(settings, field[3:0]);
+    if (bank < 0) return tag == 8'hC0;
+    if (tag[7:5] == 3'd7) return !tag[4] && int'(tag[3:0]) == bank;
+    return int'(tag[7:5]) == bank;
+  endfunction
+
   // DICTIONARY
   class Dictionary;
     bit [63:0] field[BANKS][ENTRIES];

@@ -139,6 +139,11 @@ module ftc_tb;
     bit abandoned;
     realtime abandon_time;
     int state;
+    bit [7:0] record_tag[SLOTS];
+    int record_mark;
+    bit record_cleared;
+    realtime record_present;
+    realtime record_end;
 
     function new();
       index = -1;
@@ -845,10 +850,12 @@ module ftc_tb;
       return word_difference(expected);
     endfunction
 
+    // A record that egress still offers in the four cycles after a core reset
+    // falls was encoded, and counted, before the reset.
     function automatic int record_epoch(realtime present);
       int epoch = 0;
       foreach (reset_log[r])
-        if (reset_log[r].domain == CCLK && reset_log[r].fall < present) epoch++;
+        if (reset_log[r].domain == CCLK && reset_log[r].fall + 4.0 * cclk_period < present) epoch++;
       return epoch;
     endfunction
 
@@ -1030,6 +1037,11 @@ module ftc_tb;
 
       // BOOKKEEPING
       flit.state = TRACED;
+      for (int s = 0; s < SLOTS; s++) flit.record_tag[s] = bytes_tag(bytes, s);
+      flit.record_mark = mark;
+      flit.record_cleared = cleared;
+      flit.record_present = record_present;
+      flit.record_end = moved;
       match_next = index + 1;
       matched_count++;
       matched_present.push_back(record_present);
@@ -2116,6 +2128,374 @@ module ftc_tb;
       repeat (cycles) @(posedge fclk);
     endtask
 
+    // FLITS WAITING AT A RESET
+    // Stalls the trace writer, with traffic running, until the given number
+    // of flits have arrived behind the stall.
+    task automatic build_waiting(int count);
+      int stall_index;
+      gap_low = 0;
+      gap_high = 2;
+      inner_gap_percent = 0;
+      ready_mode = READY_ALWAYS;
+      traffic_on = 1'b1;
+      wait_cycles(CCLK, 300);
+      ready_mode = READY_LOW;
+      wait_cycles(CCLK, 2);
+      stall_index = sent.size();
+      while (sent.size() < stall_index + count) @(negedge fclk);
+    endtask
+
+    // One slot of each format code 0 to 14, so that two settings that map
+    // a code differently give different tag types.
+    function automatic SentFlit probe_item();
+      SentFlit item = make_item(CONTENT_READY);
+      for (int s = 0; s < SLOTS; s++) item.data[8 * (2 + 16 * s) +: 64] = new_field(s);
+      return item;
+    endfunction
+
+    task automatic wait_flit_traced(SentFlit item, realtime limit);
+      realtime start = $realtime;
+      while (item.state != TRACED && !failed) begin
+        @(negedge cclk);
+        if (item.state == SKIPPED) fail("recovery", $sformatf("flit %0d was not traced", item.index));
+        else if ($realtime - start > limit) fail("deadlock", $sformatf("flit %0d not traced %0.0f ns after it was queued", item.index, limit));
+      end
+    endtask
+
+    // Slot whose tag the settings cannot give, or -1.
+    function automatic int settings_misfit(int index, settings_t settings);
+      for (int s = 0; s < SLOTS; s++)
+        if (!tag_fits(settings, slot_field(sent[index].data, s), sent[index].record_tag[s])) return s;
+      return -1;
+    endfunction
+
+    function automatic int check_settings_used(int first, int last, settings_t settings, string check);
+      int records = 0;
+      for (int i = first; i <= last; i++) begin
+        int slot = sent[i].state == TRACED ? settings_misfit(i, settings) : -1;
+        if (sent[i].state == TRACED) records++;
+        if (slot >= 0)
+          fail(check, $sformatf("record of flit %0d: slot %0d (format code %0d) has tag %02h, which %s cannot give",
+                                i, slot, int'(sent[i].data[8 * (2 + 16 * slot) +: 4]), sent[i].record_tag[slot], settings_text(settings)));
+      end
+      return records;
+    endfunction
+
+    function automatic void check_model_settings(settings_t settings, string check);
+      foreach (options[o])
+        if (options[o].settings != settings)
+          fail(check, $sformatf("the model still holds %s, expected %s", settings_text(options[o].settings), settings_text(settings)));
+    endfunction
+
+    // Dropped-flit counter in the latest snapshot, or -1 when none was read
+    // after the given time.
+    function automatic longint snapshot_drops(realtime after);
+      Snapshot snap = snapshots.size() > 0 ? snapshots[snapshots.size() - 1] : null;
+      if (snap == null || !snap.complete || snap.command_time < after) return -1;
+      return {snap.value[7], snap.value[6]};
+    endfunction
+
+    function automatic int first_cleared_after(int from, realtime after);
+      for (int i = from; i < sent.size(); i++)
+        if (sent[i].state == TRACED && sent[i].record_cleared && sent[i].record_present > after) return i;
+      return -1;
+    endfunction
+
+    // First traced flit whose beat 0 came after the given time, or -1.
+    function automatic int first_arrival_traced(int from, realtime after);
+      for (int i = from; i < sent.size(); i++)
+        if (sent[i].state == TRACED && sent[i].beat_time[0] > after) return i;
+      return -1;
+    endfunction
+
+    // S4: FCLK RESET WITH FLITS WAITING
+    // The trace writer stays stalled through the reset, so the core can
+    // start no flit from the fall of the pin to its rise.
+    task automatic s4_fclk_waiting();
+      ResetEvent entry;
+      int first_open;
+      int started = 0;
+      int waiting = 0;
+      int written = 0;
+      int refused = 0;
+      int uncertain = 0;
+      int first_record = -1;
+      int realigned = -1;
+      int after_reset = 0;
+      int mark;
+      longint counter_before;
+      longint counter_after;
+      bit discarding = 1'b0;
+      active_case = "S4 fclk reset with flits waiting";
+      take_snapshot();
+      counter_before = snapshot_drops(0.0);
+      build_waiting(13);
+      first_open = match_next;
+      reset_pulse(FCLK, 40);
+      entry = reset_log[reset_log.size() - 1];
+      ready_mode = READY_ALWAYS;
+      wait_cycles(CCLK, 400);
+      traffic_on = 1'b0;
+      wait_traffic_idle();
+      wait_traced(3000.0);
+      take_snapshot();
+      counter_after = snapshot_drops(entry.rise);
+      if (failed) return;
+
+      // flits by beat 0 time
+      for (int i = first_open; i < sent.size(); i++) begin
+        SentFlit item = sent[i];
+        realtime first = item.beat_time[0];
+        bit traced = item.state == TRACED;
+        if (traced && item.record_end > entry.rise) after_reset++;
+        if (first < entry.fall + 5.0 * fclk_period) begin
+          if (!traced) begin
+            discarding = 1'b1;
+            if (item.beat_time[3] < entry.fall) waiting++;
+            else written++;
+          end else if (discarding) begin
+            fail("S4 fclk order", $sformatf("flit %0d traced although an earlier waiting flit was discarded", i));
+          end else begin
+            started++;
+            if (item.record_mark != 0)
+              fail("S4 fclk drop-mark", $sformatf("record of flit %0d, started before the reset, marks %0d dropped flits", i, item.record_mark));
+          end
+        end else if (first_record < 0) begin
+          if (traced) first_record = i;
+          else if (first >= entry.rise && first < entry.service - 0.25 * fclk_period) uncertain++;
+          else if (first >= entry.rise) refused++;
+        end
+        if (realigned < 0 && first >= entry.rise + 64.0 * fclk_period) realigned = i;
+      end
+
+      if (waiting == 0 || waiting >= BUFFER_WAITING)
+        fail("S4 fclk setup", $sformatf("%0d flits waiting at the reset, expected 1 to %0d", waiting, BUFFER_WAITING - 1));
+      if (realigned < 0 || sent[realigned].state != TRACED)
+        fail("S4 fclk recovery", "the first flit after the re-alignment time was not traced");
+      if (first_record < 0) fail("S4 fclk recovery", "no record of a flit that arrived after the reset fell");
+      if (failed) return;
+      mark = sent[first_record].record_mark;
+      if (mark < refused || mark > refused + uncertain)
+        fail("S4 fclk drop-mark", $sformatf("first record after the reset (flit %0d) marks %0d dropped flits, expected %0d to %0d with none for the %0d discarded flits",
+                                            first_record, mark, refused, refused + uncertain, waiting + written));
+      if (counter_before < 0 || counter_after < 0)
+        fail("S4 fclk drop-count", "no counter snapshot before and after the reset");
+      else if (counter_after - counter_before > refused + uncertain)
+        fail("S4 fclk drop-count", $sformatf("dropped-flit counter rose by %0d over the reset, at most %0d flits were refused",
+                                             counter_after - counter_before, refused + uncertain));
+      if (after_reset < 20) fail("S4 fclk", $sformatf("only %0d records after the reset", after_reset));
+      if (failed) return;
+      $display("S4 fclk: %0d waiting flits discarded, no drop mark for them", waiting);
+      $display("S4 fclk: %0d started flits traced, %0d being written discarded, %0d refused and %0d more that may be, first record after the reset marks %0d, counter rose by %0d, %0d records after the reset decoded",
+               started, written, refused, uncertain, mark, counter_after - counter_before, after_reset);
+      active_case = "";
+    endtask
+
+    // S4: CCLK RESET WITH FLITS WAITING
+    task automatic s4_cclk_waiting();
+      ResetEvent entry;
+      int first_open;
+      int valid_edges = -1;
+      int discarded = 0;
+      int written = 0;
+      int dropped = 0;
+      int uncertain = 0;
+      int counted_low = 0;
+      int counted_high = 0;
+      int first_record = -1;
+      int realigned = -1;
+      int after_reset = 0;
+      int mark;
+      longint counter;
+      active_case = "S4 cclk reset with flits waiting";
+      build_waiting(12);
+      @(posedge cclk);
+      #(cclk_period * (0.1 + 0.8 * real'($urandom % 1000) / 1000.0));
+      if (egr_valid !== 1'b1) fail("S4 cclk setup", "no word waits in egress at the reset");
+      first_open = match_next;
+      assert_reset(CCLK);
+      entry = reset_log[reset_log.size() - 1];
+      while ($realtime < entry.fall + 6.0 * cclk_period) begin
+        @(negedge cclk);
+        if (valid_edges < 0 && egr_valid !== 1'b1) valid_edges = int'(cclk_edges - entry.fall_edges);
+      end
+      if (valid_edges < 0 || valid_edges > 4)
+        fail("S4 cclk egr_valid", $sformatf("egr_valid still 1 %0d cycles after cclk_rst_n fell", valid_edges < 0 ? 6 : valid_edges));
+      #(entry.fall + 40.0 * cclk_period - $realtime);
+      ready_mode = READY_ALWAYS;
+      release_reset(CCLK);
+
+      // an overflow well after the reset, which the counter must take
+      wait_cycles(CCLK, 150);
+      ready_mode = READY_LOW;
+      wait_cycles(CCLK, 200);
+      ready_mode = READY_ALWAYS;
+      wait_cycles(CCLK, 300);
+      traffic_on = 1'b0;
+      wait_traffic_idle();
+      wait_traced(3000.0);
+      take_snapshot();
+      counter = snapshot_drops(entry.rise);
+      if (failed) return;
+
+      // flits by beat 0 time
+      for (int i = first_open; i < sent.size(); i++) begin
+        SentFlit item = sent[i];
+        realtime first = item.beat_time[0];
+        bit traced = item.state == TRACED;
+        if (traced && item.record_end > entry.rise) after_reset++;
+        if (first < entry.fall) begin
+          if (traced) fail("S4 cclk discard", $sformatf("flit %0d, in the block when cclk_rst_n fell, was traced", i));
+          else if (item.beat_time[3] < entry.fall) discarded++;
+          else begin
+            written++;
+            counted_high++;
+          end
+        end else if (first_record < 0) begin
+          if (traced) begin
+            first_record = i;
+            if (first < entry.rise) fail("S4 cclk reset-accept", $sformatf("flit %0d traced although its beat 0 came while cclk_rst_n was low", i));
+          end else if (first < entry.fall + 5.0 * cclk_period + 4.0 * fclk_period) begin
+            uncertain++;
+          end else begin
+            dropped++;
+          end
+        end
+        if (!traced && first >= entry.fall) begin
+          counted_high++;
+          if (first > entry.rise + 8.0 * cclk_period) counted_low++;
+        end
+        if (realigned < 0 && first >= entry.rise + 64.0 * fclk_period) realigned = i;
+      end
+
+      if (discarded == 0) fail("S4 cclk setup", "no flit waited at the reset");
+      if (realigned < 0 || sent[realigned].state != TRACED)
+        fail("S4 cclk recovery", "the first flit after the re-alignment time was not traced");
+      if (first_record < 0) fail("S4 cclk recovery", "no record of a flit that arrived after the reset fell");
+      if (failed) return;
+      mark = sent[first_record].record_mark;
+      if (!sent[first_record].record_cleared)
+        fail("S4 cclk reset-clear", $sformatf("first record after the reset (flit %0d) lacks egr_side bit 6", first_record));
+      if (mark < dropped || mark > dropped + uncertain + written)
+        fail("S4 cclk drop-mark", $sformatf("first record after the reset (flit %0d) marks %0d dropped flits, expected %0d to %0d with none for the %0d discarded flits",
+                                            first_record, mark, dropped, dropped + uncertain + written, discarded));
+      if (counter < 0)
+        fail("S4 cclk drop-count", "no counter snapshot after the reset");
+      else if (counter < counted_low || counter > counted_high)
+        fail("S4 cclk drop-count", $sformatf("dropped-flit counter %0d after the reset, expected %0d to %0d", counter, counted_low, counted_high));
+      if (after_reset < 20) fail("S4 cclk", $sformatf("only %0d records after the reset", after_reset));
+      if (failed) return;
+      $display("S4 cclk: egr_valid 0 after %0d cycles, %0d flits in egress, core or buffer discarded with no drop mark for them, %0d dropped during the reset",
+               valid_edges, discarded + written, dropped + uncertain);
+      $display("S4 cclk: first record after the reset marks %0d with bit 6 set, dropped-flit counter %0d (%0d to %0d), %0d records after the reset decoded",
+               mark, counter, counted_low, counted_high, after_reset);
+      active_case = "";
+    endtask
+
+    // S5: SETTINGS AFTER A CCLK RESET
+    task automatic s5_settings_after_reset();
+      settings_t programmed;
+      SentFlit probe;
+      ResetEvent entry;
+      bit [31:0] status;
+      realtime apply_time;
+      int from;
+      int first;
+      int records;
+      int reads;
+
+      // codes 0 to 5 move to other banks, bank 2 is off
+      programmed.enable = 6'b111011;
+      for (int c = 0; c < 16; c++)
+        programmed.map[3 * c +: 3] = c < 6 ? 3'((c + 3) % 6) : c < 12 ? 3'(c - 6) : c == 12 ? 3'd7 : c == 13 ? 3'd6 : 3'(c - 12);
+
+      // settings applied
+      active_case = "S5 settings applied";
+      gap_low = 0;
+      gap_high = 3;
+      ready_mode = READY_ALWAYS;
+      traffic_on = 1'b1;
+      ring_write(STATUS_OFFSET, 32'h4);
+      ring_read(STATUS_OFFSET, status);
+      if (status[STATUS_CORE_RESET_SEEN]) fail("S5 setup", "STATUS.core_reset_seen still 1 after it was cleared");
+      from = match_next;
+      apply_time = $realtime;
+      apply_settings(programmed);
+      wait_applied(3000.0);
+      probe = probe_item();
+      send_directed(probe);
+      wait_flit_traced(probe, 3000.0);
+      first = first_cleared_after(from, apply_time);
+      if (first < 0) fail("S5 apply", "no cleared record after the apply");
+      if (failed) return;
+      records = check_settings_used(first, probe.index, programmed, "S5 apply");
+      if (settings_misfit(probe.index, reset_settings()) < 0) fail("S5 setup", "the probe flit does not tell the programmed settings from the reset ones");
+      check_model_settings(programmed, "S5 apply");
+      if (failed) return;
+      $display("S5: %0d records after the apply use the programmed settings (%s)", records, settings_text(programmed));
+
+      // cclk reset alone, in traffic
+      active_case = "S5 core reset";
+      wait_cycles(CCLK, random_range(50, 150));
+      from = match_next;
+      reset_pulse(CCLK, 40);
+      entry = reset_log[reset_log.size() - 1];
+      wait_cycles(RCLK, 16);
+      probe = probe_item();
+      send_directed(probe);
+      ring_read(STATUS_OFFSET, status);
+      if (!status[STATUS_CORE_RESET_SEEN]) fail("S5 status", $sformatf("STATUS reads %08h after the core reset, core_reset_seen is 0", status));
+      ring_expect(CONTROL_OFFSET, {26'h0, programmed.enable});
+      ring_expect(SLOT_MAP0_OFFSET, {8'h0, programmed.map[23:0]});
+      ring_expect(SLOT_MAP1_OFFSET, {8'h0, programmed.map[47:24]});
+      wait_flit_traced(probe, 3000.0);
+      wait_cycles(CCLK, 300);
+      first = first_arrival_traced(from, entry.fall);
+      if (first < 0) fail("S5 reset settings", "no record of a flit that arrived after the reset");
+      if (failed) return;
+      if (!sent[first].record_cleared) fail("S5 reset-clear", $sformatf("first record after the reset (flit %0d) lacks egr_side bit 6", first));
+      records = check_settings_used(first, match_next - 1, reset_settings(), "S5 reset settings");
+      if (settings_misfit(probe.index, programmed) < 0) fail("S5 setup", "the probe flit does not tell the reset settings from the programmed ones");
+      check_model_settings(reset_settings(), "S5 reset settings");
+      if (failed) return;
+      $display("S5: after the core reset STATUS reads %08h, the registers keep the programmed settings, %0d records use the reset settings",
+               status, records);
+
+      // clear core_reset_seen, then apply without rewriting
+      active_case = "S5 apply after the reset";
+      reads = 0;
+      do begin
+        ring_read(STATUS_OFFSET, status);
+        reads++;
+        if (reads > 20) fail("S5 status", "STATUS.core_in_reset still 1 twenty reads after the reset");
+      end while (status[STATUS_CORE_IN_RESET] && !failed);
+      ring_write(STATUS_OFFSET, 32'h4);
+      ring_read(STATUS_OFFSET, status);
+      if (status[STATUS_CORE_RESET_SEEN]) fail("S5 status", $sformatf("STATUS reads %08h after core_reset_seen was cleared", status));
+      from = match_next;
+      apply_time = $realtime;
+      ring_command(COMMAND_APPLY);
+      wait_applied(3000.0);
+      probe = probe_item();
+      send_directed(probe);
+      wait_flit_traced(probe, 3000.0);
+      first = first_cleared_after(from, apply_time);
+      if (first < 0) fail("S5 apply", "no cleared record after the apply");
+      if (failed) return;
+      void'(check_settings_used(from, first - 1, reset_settings(), "S5 before the apply"));
+      records = check_settings_used(first, probe.index, programmed, "S5 apply after the reset");
+      check_model_settings(programmed, "S5 apply after the reset");
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(RCLK, 8);
+        ring_read(STATUS_OFFSET, status);
+        if (status[STATUS_CORE_RESET_SEEN]) fail("S5 status", $sformatf("STATUS reads %08h, core_reset_seen set again with no reset", status));
+      end
+      if (failed) return;
+      $display("S5: after core_reset_seen was cleared and an apply without rewrites, %0d records use the programmed settings and STATUS reads %08h",
+               records, status);
+      active_case = "";
+    endtask
+
     // TEST: FCLK RESET
     task automatic test_reset_fclk();
       set_code_weights(10, 2);
@@ -2159,6 +2539,7 @@ module ftc_tb;
         end
         send_after_realignment();
       end
+      s4_fclk_waiting();
       traffic_on = 1'b1;
       wait_cycles(CCLK, 500);
       active_case = "";
@@ -2250,6 +2631,8 @@ module ftc_tb;
         for (int i = 0; i < 8; i++) ring_expect(HIT_LO_OFFSET + 12'(i), 32'h0);
         if (round % 5 == 4) take_snapshot();
       end
+      s4_cclk_waiting();
+      s5_settings_after_reset();
       traffic_on = 1'b1;
       wait_cycles(CCLK, 500);
       active_case = "";
