@@ -5,7 +5,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by readers who had no part in it. Each reading worked concrete cases
 through the plan. The table keeps every fault that was shown with a failing
 case, the fix that the plan and the design now carry, and the test or run
-that covers it. A second review of the plan added cases S1 to S3.
+that covers it. A second review of the plan added cases S1 to S6. S4 and S5
+are weaknesses of the specified reset behaviour that release 1.0 keeps and
+lists as open; a functional change after that release is to remove them.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,39 @@ that covers it. A second review of the plan added cases S1 to S3.
        never in the writer's reach.
      - bench ``test=reset_fclk`` (reset with a flit half-read under
        back-pressure)
+   * - S4
+     - Flits waiting in the buffer are discarded by an ``fclk`` reset alone
+       or a ``cclk`` reset alone, and no record marks them. The next record's
+       drop mark counts only flits refused at ingress, so the trace reads as
+       contiguous although flits are missing.
+     - medium
+     - None in release 1.0. The interface specification states the loss,
+       and the behaviour is kept. Open weakness, to be fixed by a status
+       bit for an unknown count of lost flits after that release.
+     - bench ``test=reset_fclk`` and ``test=reset_cclk`` (each reset alone
+       at its minimum length in mid-traffic with flits waiting, trace
+       checked against the specification)
+   * - S5
+     - After a ``cclk`` reset alone the core encodes with its reset enables
+       and slot-type map, while the ring still reads back the programmed
+       values and nothing sends them again.
+     - medium
+     - None in release 1.0. ``STATUS.core_reset_seen`` flags the reset, and
+       the interface specification gives the software's restore sequence
+       (clear the bit, send an apply command). Open weakness, to be fixed by
+       the same later change.
+     - bench ``test=reset_cclk`` (map and enables programmed, ``cclk`` reset,
+       ``core_reset_seen`` set, records with the reset settings, an apply
+       command restores the programmed ones)
+   * - S6
+     - The port budgets count from the block's mean register clock arrival,
+       so they hold only while the chip's tree keeps each neighbour's
+       registers close to the block's. The ingress hold buffers had no line
+       in the hold budget.
+     - medium
+     - The integration notes give, for each interface, the window of the
+       neighbour's clock arrival inside which every budget holds at SS, TT
+       and FF, and what the chip's tree must keep. The hold-buffer report
+       counts the buffers of each port interface.
+     - ``make port-windows`` after the sign-off run, hold-buffer report by
+       cause (``runs/r10_repeatable_build.rst``)

@@ -428,6 +428,26 @@ the snapshot registers read 0 until the next snapshot.
 ``rclk`` reset does not clear it. A command that reaches the core while
 it is in reset is taken without effect.
 
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+A ``cclk`` reset returns the core's bank enables and slot-type map to their
+reset values, while ``CONTROL`` and the map registers on the ring keep the
+values last written and read them back. Records are encoded with the reset
+values until the next apply command. Software that finds
+``STATUS.core_reset_seen`` set restores the programmed settings:
+
+1. Wait until ``STATUS.core_in_reset`` reads 0.
+2. Write 1 to ``STATUS`` bit 2, which clears ``core_reset_seen``.
+3. Write ``COMMAND`` with bit 0 set and wait until ``STATUS.busy`` reads 0.
+4. Read ``STATUS`` again. If ``core_reset_seen`` is set, another core reset
+   came in the meantime, and the steps are repeated.
+
+The first record encoded with the restored settings has ``egr_side`` bit 6
+set in its last word, as after any apply command. Records between the end
+of the reset and that one carry the reset settings, and a trace reader must
+decode them with the reset map.
+
 Counters
 ~~~~~~~~
 
@@ -483,18 +503,23 @@ What each reset does alone:
    * - ``fclk_rst_n``
      - Beats are ignored while it is low, and flits are refused until the
        buffer is re-aligned. Flits not yet started by the core are discarded
-       and not counted, and so is a flit being written. A flit that the core
-       has started is traced in full. The drop mark being collected is lost.
-       Flits refused while re-aligning count in the next record's drop mark,
-       and may or may not count in the dropped-flit counter.
+       and not counted, and so is a flit being written. No record marks
+       these flits, so the trace shows no gap where they were. A flit that
+       the core has started is traced in full. The drop mark being collected
+       is lost. Flits refused while re-aligning count in the next record's
+       drop mark, and may or may not count in the dropped-flit counter.
    * - ``cclk_rst_n``
      - ``egr_valid`` goes to 0 within 4 cycles of the reset going low, and the
        words held in egress, the flit in the core and every waiting flit are
-       discarded. Flits arriving meanwhile are dropped. They count in the
-       next record's drop mark, and in the dropped-flit counter when they
-       are dropped more than 8 cycles after ``cclk_rst_n`` rises (earlier
-       ones may or may not count). Dictionaries, counters and the core settings return to their reset
-       values, and the next record has ``egr_side`` bit 6 set.
+       discarded. No drop mark counts the discarded flits. Flits arriving
+       meanwhile are dropped. They count in the next record's drop mark,
+       and in the dropped-flit counter when their beat 0 arrives more than
+       8 cycles after ``cclk_rst_n`` rises (earlier ones may or may not
+       count). A flit whose beats straddle the fall of ``cclk_rst_n`` may
+       be discarded or dropped. Dictionaries, counters and the core
+       settings return to their reset values. A record may still leave
+       egress in the 4 cycles after the fall, and the first record of a
+       flit that arrived after the fall has ``egr_side`` bit 6 set.
    * - ``rclk_rst_n``
      - The ring registers return to their reset values. A command in
        flight may or may not take effect. The core keeps the settings that it
