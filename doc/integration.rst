@@ -76,6 +76,74 @@ the block's port budgets, so a front end or trace writer whose tree is much
 shorter than 236 ps eats into the 30 ps hold margin at the ingress pins and
 into the 40 ps hold that the trace writer needs.
 
+Interface windows
+-----------------
+
+The port budgets hold for a neighbour whose registers see the clock edge at
+the block's mean register arrival. A neighbour clock that arrives later by
+d takes d from an input's setup slack and adds it to its hold slack, and
+does the opposite for an output. The table gives, for each interface, how
+far the neighbour's register clock may move from the block's mean before a
+budget fails in ``func`` at SS, TT or FF. Each edge is the least slack over
+the three corners, and a positive time is a later neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Least setup slack
+     - Least hold slack
+     - Window of the neighbour's clock
+   * - ingress bus (in)
+     - 255.3 ps (SS)
+     - 9.3 ps (SS)
+     - -9.3 to +255.3 ps
+   * - ``egr_ready`` (in)
+     - 138.7 ps (SS)
+     - 48.7 ps (FF)
+     - -48.7 to +138.7 ps
+   * - egress outputs
+     - 181.5 ps (SS)
+     - 24.3 ps (FF)
+     - -181.5 to +24.3 ps
+   * - ring inputs
+     - 4,916.0 ps (SS)
+     - 6.9 ps (FF)
+     - -6.9 to +4,916.0 ps
+   * - ring outputs
+     - 5,730.0 ps (SS)
+     - 49.1 ps (FF)
+     - -5,730.0 to +49.1 ps
+
+The slacks include the 30 ps setup and 10 ps hold uncertainty and the 5%
+derate. Each is the lesser of the sign-off timer's worst slack at the
+interface's ends and our own timing of the port paths alone, which differ
+by up to 5 ps. The figures come from run ``r10`` (``make port-windows``).
+
+One neighbour serves both directions of the ring, and the trace writer
+both drives ``egr_ready`` and takes the egress outputs, so their windows
+combine:
+
+- front end: its registers' clock from 9.3 ps before to 255.3 ps after the
+  block's mean register arrival;
+- trace writer: from 48.7 ps before to 24.3 ps after;
+- ring neighbours: from 6.9 ps before to 49.1 ps after.
+
+The chip's tree must keep each neighbour's register clock inside its window
+at every corner. In practice the neighbours' trees are balanced to the
+block's mean insertion above, so that the chip's skew between a neighbour
+and the block stays inside these figures together with the chip's own
+uncertainty.
+
+The narrowest window is the ring's, 56 ps wide, which is wider than the
+10 ps hold uncertainty. Its early side is not: a ring neighbour clocked more
+than 6.9 ps before the block's mean fails hold at FF on ``ring_in_data``
+into the ring node's registers, and a front end clocked more than 9.3 ps
+early fails hold on ``ing_data`` into the capture register. Both early
+edges are below the hold uncertainty, and we list them as an integration
+risk. A chip whose tree cannot hold these neighbours that close adds hold
+delay ahead of the pins.
+
 Supply
 ------
 

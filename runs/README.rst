@@ -90,6 +90,18 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 59,002
      - 8,462
+   * - ``r10_repeatable_build``
+     - ``c56c509``, same layout
+     - two builds from synthesis compared, ``make signoff``
+     - 107.3
+     - 0.0
+     - 6.3
+     - 0
+     - 0
+     - 59,002
+     - 8,462
 
 ``r04_mutants`` records the mutant run and its survivors, and
-``r09_mutant_proofs`` the proofs for four of them; neither is a flow run. ``signoff.csv`` holds the figures of ``r07``.
+``r09_mutant_proofs`` the proofs for four of them; neither is a flow run.
+``signoff.csv`` holds the figures of ``r07``, which ``r08`` and ``r10``
+repeated.
