@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff views port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -112,7 +112,7 @@ final: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
 VIEW_DIR := $(PNR_DIR)/views
 VIEWS := func_ss func_ff shift_ss shift_ff
 $(STAMPS)/views: $(PNR_DIR)/14_finish.odb FORCE
-	$(call stamp,$@,$< flow/views.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),)
+	$(call stamp,$@,$< flow/views.tcl tools/views_timing.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),)
 
 $(VIEW_DIR)/ftc_%.lib: $(STAMPS)/views
 	@mkdir -p $(PNR_DIR)/logs
@@ -124,6 +124,41 @@ $(VIEW_DIR)/ftc.lef $(VIEW_DIR)/ftc.spef: $(VIEW_DIR)/ftc_func_ss.lib
 
 views: $(foreach view,$(VIEWS),$(VIEW_DIR)/ftc_$(view).lib) $(VIEW_DIR)/ftc.lef $(VIEW_DIR)/ftc.spef final
 	@ls -l $(VIEW_DIR)/ftc* $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/pin_order.csv
+
+# VIEW CHECK
+# Each Liberty model, as a cell in a wrapper, is timed against the routed
+# design at its mode and corner with the same port constraints, and the LEF's
+# pins are held to the pin order and the DEF. The routed sessions run two at a
+# time, and each bad case must fail with its own message.
+VIEW_CHECK_DIR := $(PNR_DIR)/views_check
+# $(1): mode, $(2): corner, $(3): routed or model, $(4): more settings, $(5): log name
+check_views = env VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_STEP=$(3) PNR_DIR=$(PNR_DIR) $(4) $(OPENROAD) -exit -no_init \
+	-threads 4 -log $(VIEW_CHECK_DIR)/$(5).log flow/check_views.tcl > /dev/null
+# $(1): LEF, $(2): log
+check_view_pins = { tclsh scripts/check_view_pins.tcl $(1) $(PNR_DIR)/pin_order.csv $(PNR_DIR)/final.def > $(2) 2>&1; }
+
+check-views: views
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; for mode in func shift; do pids=""; \
+		for corner in ss ff; do $(call check_views,$$mode,$$corner,routed,,$${mode}_$${corner}_routed) & pids="$$pids $$!"; done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	if [ $$status -ne 0 ]; then grep -h '^ERROR' $(VIEW_CHECK_DIR)/*_routed.log; exit 1; fi
+	@status=0; for view in $(VIEWS); do \
+		$(call check_views,$${view%_*},$${view#*_},model,,$${view}_model) || status=1; \
+		cat $(VIEW_CHECK_DIR)/ftc_$$view.txt 2> /dev/null; grep -h '^ERROR' $(VIEW_CHECK_DIR)/$${view}_model.log || true; echo; \
+	done; \
+	$(call check_view_pins,$(VIEW_DIR)/ftc.lef,$(VIEW_CHECK_DIR)/pins.log) || status=1; \
+	cat $(VIEW_CHECK_DIR)/pins.log; exit $$status
+
+check-views-cases: views
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@$(call check_views,func,ss,routed,,case_routed) || { grep '^ERROR' $(VIEW_CHECK_DIR)/case_routed.log; exit 1; }
+	@$(call layout,tests/cases/views_without_derate.tcl,$(VIEW_CHECK_DIR)/case_without_derate_model.log) > /dev/null
+	@$(call expect_failure,$(call check_views,func,ss,model,VIEW_LIB=$(VIEW_CHECK_DIR)/ftc_func_ss_no_derate.lib,case_without_derate),$(VIEW_CHECK_DIR)/case_without_derate.log,ftc_func_ss_no_derate: egr_ready hold differs by)
+	@tclsh tests/cases/views_pin_moved.tcl $(VIEW_DIR)/ftc.lef $(VIEW_CHECK_DIR)/ftc_pin_moved.lef
+	@$(call expect_failure,$(call check_view_pins,$(VIEW_CHECK_DIR)/ftc_pin_moved.lef,$(VIEW_CHECK_DIR)/case_pin_moved.log),$(VIEW_CHECK_DIR)/case_pin_moved.log,egr_data\[0\] is at .* in the LEF)
+	@echo "check-views: 2 bad cases failed as they must"
 
 # CI
 # The test command: the function checks, the flow through placement, the
@@ -271,9 +306,10 @@ mutant-proofs:
 
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
-# the project's own checks and the port windows. Every part runs even when one before it
+# the project's own checks with the views and their check, and the port
+# windows. Every part runs even when one before it
 # fails, and the target fails if any did.
-OWN_CHECKS := scan-shift reset-x check-targets check-targets-cases
+OWN_CHECKS := scan-shift reset-x check-targets check-targets-cases check-views check-views-cases
 own-checks: $(OWN_CHECKS)
 
 # After a change that moves the main figures, run with SIGNOFF_FLAGS=--record

@@ -85,6 +85,21 @@ proc read_constraints {file} {
     source $::flow(platform)/setRC.tcl
 }
 
+# A copy of a mode's constraints without the port drivers, for the views and
+# their check, because the top times its own drivers into the pins.
+proc sdc_without_drivers {mode file} {
+    set channel [open constraints/$mode.sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set channel [open $file w]
+    foreach line $lines {
+        if {[string match "set_driving_cell *" [string trim $line]]} continue
+        puts $channel $line
+    }
+    close $channel
+    return $file
+}
+
 # Clock ports of the other mode (sclk in functional operation) carry no delay
 # and are passed over.
 proc check_constrained {report {clock_ports {}}} {

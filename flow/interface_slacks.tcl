@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# Three sessions run side by side, so each takes half of the flow's threads.
+set_thread_count [expr {$flow(threads) / 2}]
+
 # This runs in openroad on the final DEF, whose timer sign-off uses, so that
 # the port budgets take the same reference registers. One corner a session,
 # as for the views.

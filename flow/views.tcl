@@ -15,20 +15,9 @@ foreach lib [set $libs] {
 read_db [stage_db 14_finish]
 
 # CONSTRAINTS
-# The port drivers go, because the top times its own drivers into the pins
-# and a driver in the view would count twice.
-set channel [open constraints/$mode.sdc]
-set lines [split [read $channel] "\n"]
-close $channel
-set view_sdc $dir/${mode}_${corner}_no_driver.sdc
-set channel [open $view_sdc w]
-foreach line $lines {
-    if {[string match "set_driving_cell *" [string trim $line]]} continue
-    puts $channel $line
-}
-close $channel
+# A driver in the view would count twice at the top.
 set ::clock_tree_built 1
-read_constraints $view_sdc
+read_constraints [sdc_without_drivers $mode $dir/${mode}_${corner}_no_driver.sdc]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -44,6 +33,10 @@ if {$corner eq "ss" && $mode eq "func"} {
 }
 
 # VIEWS
+# The layout tool's timer times the inputs of a gate that carry one signal as
+# switching together, and sign-off's timer does not. Models written so would
+# read up to 10 ps slower on the ring inputs, so that timing is turned off.
+source tools/views_timing.tcl
 write_timing_model -library_name ftc_${mode}_${corner} -cell_name ftc $dir/ftc_${mode}_${corner}.lib
 if {$corner eq "ss"} {
     write_sdc -digits 3 $dir/ftc_${mode}.sdc
