@@ -42,39 +42,65 @@ block's internal exceptions with ``-through`` or ``-to``, so a model can be
 slightly pessimistic on a path that ends at a synchronizer. Every path
 through a buffer macro rests on its typical view only and is an estimate.
 The port drivers of the block's own constraints are left out of the models,
-because the chip times its own drivers into the pins.
+because the chip times its own drivers into the pins. The models hold the
+block's 5% derate in their setup and hold arcs but not in their output arcs.
+The chip therefore derates the models' cell delays as it derates its own
+cells, and puts no derate on their checks.
+
+``make check-views`` holds the views to the routed design. Each model, as a
+cell in a wrapper, and the routed design are timed at the model's mode and
+corner with the same port constraints, referred to the clock pins. Their
+worst setup and hold slacks agree within 2 ps at every interface (ingress
+bus, ``egr_ready``, egress outputs, ring inputs and outputs, and the scan
+ports in ``shift``). The LEF's pins agree with ``pin_order.csv`` and the
+final DEF in name, edge, layer and place, and its size is the fixed
+outline. In run ``r11`` the largest difference was 1.7 ps (``shift``
+at SS, ingress hold), which comes from the two timers, not from the model:
+the layout tool's own timing of the routed design gives the model's value.
 
 Clocks
 ------
 
 The port budgets count from the mean clock arrival at the block's
 registers. Each functional tree starts at its clock pin and a root mux that
-selects ``sclk`` while ``scan_mode`` is 1.
+selects ``sclk`` while ``scan_mode`` is 1. The mean arrival at the
+registers, from the clock pin, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Pin edge
-     - Mean insertion at SS
+     - SS
+     - TT
+     - FF
    * - ``cclk``
      - south, between the buses
-     - 236 ps
+     - 238.4 ps
+     - 177.3 ps
+     - 143.8 ps
    * - ``fclk``
      - south-west end
-     - 235 ps
+     - 236.8 ps
+     - 177.8 ps
+     - 144.9 ps
    * - ``rclk``
      - north
-     - 239 ps
-   * - ``sclk``
+     - 238.4 ps
+     - 175.6 ps
+     - 139.7 ps
+   * - ``sclk``, in ``shift``
      - north
-     - 260 ps
+     - 257.8 ps
+     - 192.2 ps
+     - 155.7 ps
 
-The figures come from the sign-off run ``r06`` and sit below the 350 ps that
-the neighbours are built to. The neighbours' own insertion counts against
-the block's port budgets, so a front end or trace writer whose tree is much
-shorter than 236 ps eats into the 30 ps hold margin at the ingress pins and
-into the 40 ps hold that the trace writer needs.
+The figures are the sign-off timer's, from run ``r11``. At SS the
+latest register sees ``cclk`` 251.6 ps and ``sclk`` 271.6 ps after its pin,
+below the 350 ps that the neighbours are built to, and the skew within a
+domain is at most 25.6 ps in ``func`` and 33.4 ps in ``shift`` (own check
+``check-targets``, same run). The neighbours' own insertion counts against
+the block's port budgets, as the next section gives.
 
 Interface windows
 -----------------
@@ -118,7 +144,8 @@ the three corners, and a positive time is a later neighbour.
 The slacks include the 30 ps setup and 10 ps hold uncertainty and the 5%
 derate. Each is the lesser of the sign-off timer's worst slack at the
 interface's ends and our own timing of the port paths alone, which differ
-by up to 5 ps. The figures come from run ``r10`` (``make port-windows``).
+by up to 5 ps. The figures come from run ``r11`` (``make
+port-windows``), and run ``r10`` gave the same.
 
 One neighbour serves both directions of the ring, and the trace writer
 both drives ``egr_ready`` and takes the egress outputs, so their windows
@@ -148,10 +175,12 @@ Supply
 ------
 
 VDD and VSS are interleaved M7 straps 0.544 um wide, each supply on a
-10.8 um pitch, over the full height of the die. The chip's grid must connect to every
-strap. The block's own static drop was 1.68% per rail at the workload's
-activity, with 2 mW a macro and every strap held at the supply, so the chip's
-grid down to the straps has 1.32% of the 3% limit left.
+10.8 um pitch, over the full height of the die. The chip's grid must
+connect to every strap. The block's own static drop was 1.68% per rail
+(11.8 mV) at the workload's activity of 87.7 mW, with 2 mW a macro and every
+strap held at the supply (sign-off, run ``r11``). The chip's grid
+down to the straps therefore has 1.32% of the 3% limit left. The drop
+through the macros rests on their typical view and is an estimate.
 
 Scan
 ----
@@ -163,7 +192,9 @@ only an inverting output, so the data inverts at each flop, and a chain of
 odd length gives the complement of its input at its output. Two chains
 change clock tree once, through a lockup latch on the launching tree. The
 chain order is written by the stitch stage to ``chains.txt`` under
-``build/pnr``.
+``build/pnr``. In run ``r11`` the scan shift simulation of the routed
+netlist passed every chain (zero delay), and the chains' lengths differ by
+0.16%.
 
 The scan ports are timed on ``sclk`` in shift, with 4 ns in and out and
 30 ps of minimum input delay on the ingress bus and ``egr_ready``, whose

@@ -100,8 +100,18 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 59,002
      - 8,462
+   * - ``r11_release_1_0``
+     - ``325104a``, fresh clone
+     - release run: ``make signoff`` with the release bars, views and their check
+     - 107.3
+     - 0.0
+     - 6.3
+     - 0
+     - 0
+     - 59,002
+     - 8,462
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs`` the proofs for four of them; neither is a flow run.
-``signoff.csv`` holds the figures of ``r07``, which ``r08`` and ``r10``
-repeated.
+``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10`` and
+``r11`` repeated.
