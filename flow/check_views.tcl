@@ -77,7 +77,7 @@ if {$step eq "routed"} {
     read_lefs
     read_def $flow(build)/final.def
 
-    # Without the tree flag the budget helper gives the clock alone.
+    # Without the tree flag the budget procedure gives the clock alone.
     set ::clock_tree_built 0
     read_constraints [sdc_without_drivers $mode $dir/${mode}_${corner}_no_driver.sdc]
     set_propagated_clock [all_clocks]

@@ -18,7 +18,6 @@ Sign-off
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  bench        18 of 18 items passed, 494 s
     PASS  mutants      2 of 2 items passed, 852 s
     PASS  slack        36 of 36 items passed, 363 s
@@ -29,9 +28,9 @@ Sign-off
     SIGNOFF PASS ftc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The report says ``release: true``, and nothing stood in
-``signoff/pending``. The lock check had nothing to compare in a clone
-outside the project's workplace, as in CI. In the checkout it passed in
-``r10`` and in the lock's own run, with the same limits file.
+``signoff/pending``. The lock check was not applicable in the clone, which
+has no locked limits beside it to compare, as in CI. In the checkout it
+passed in ``r10``, with the same limits file.
 
 Own checks
 ----------
