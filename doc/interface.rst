@@ -6,7 +6,9 @@ beats on ``fclk`` and writes a compressed trace of them as byte-aligned
 512-bit words on ``cclk``. This document gives everything that is seen at the
 ports and in the registers, and is written so that a testbench and a
 reference model can be built from it alone. The plan (``doc/plan.rst``)
-gives the implementation.
+gives the implementation. It describes release 1.1. Release 1.0 differs
+only in its reset recovery, and the section Release 1.0 at the end lists
+what it does otherwise.
 
 Ports
 -----
@@ -178,7 +180,8 @@ consecutive cycles.
 - A flit is accepted or dropped as a whole when its beat 0 arrives. It is
   dropped when the buffer holds 15 flits that the core has not started to
   read, or while the front end or the core is in reset or recovering from
-  one (see Resets).
+  one, which after a core reset includes the wait for its settings (see
+  Resets).
 - Each dropped flit adds one to the dropped-flit counter, and one to the
   drop mark of the next accepted flit, which saturates at 255.
 
@@ -282,12 +285,29 @@ words.
    * - 7
      - record end, 1 on the record's last word
    * - 6
-     - on the last word: the dictionaries were cleared before this record
+     - on the first word: flits may be lost just before this record (loss
+       bit, see below). On the last word: the dictionaries were cleared
+       before this record
    * - 5:0
      - on the last word: flits dropped just before this record (the flit's
        drop mark, saturated at 63)
 
-Bits 6:0 are 0 on every word but the last.
+Bits 5:0 are 0 on every word but the last, and bit 6 is 0 on every word
+that is neither the first nor the last. A record has at least 3 words, so
+its first word is never its last.
+
+The loss bit says that an unknown number of flits may be missing just
+before the record, because a reset of ``fclk`` or ``cclk`` discarded or
+refused them. For each reset of ``fclk_rst_n`` or ``cclk_rst_n`` (alone,
+together or overlapping, counted as one from the first fall to the last
+rise) it is 1 on exactly one record: the first record whose flit's beat 0
+arrived after the first reset pin fell. It is 0 on every other record, so
+also after a reset of ``rclk_rst_n`` alone. Flits refused meanwhile are
+still counted in the drop mark and the dropped-flit counter, as described
+under Ingress and Resets. The bit is set on every record after which the
+drop mark alone would understate the gap, so a trace reader must take a
+record with the loss bit as the start of a new, independent stretch of the
+trace.
 
 Egress handshake
 ~~~~~~~~~~~~~~~~
@@ -319,8 +339,9 @@ slot-type map and bank enables and with every bank cleared before its first
 slot, and its record's last word has ``egr_side`` bit 6 set. Every earlier
 flit is encoded entirely with the old settings and banks. Which flit is the
 first depends on the crossing from ``rclk`` to ``cclk`` and is free within
-these rules. A ``cclk`` reset also clears the banks, so the first record
-after it has bit 6 set too.
+these rules. A ``cclk`` reset also clears the banks, and its core takes the
+settings of an automatic apply before it traces again (see Commands and
+status), so the first record after it has bit 6 set on its last word too.
 
 Register ring
 -------------
@@ -405,12 +426,34 @@ The reset map gives format codes 0 to 5 banks 0 to 5 and the other codes 6.
 Commands and status
 ~~~~~~~~~~~~~~~~~~~
 
-A write to ``COMMAND`` with bit 0 or bit 1 set while ``STATUS.busy`` is 0
-starts one transfer to the core and sets busy. Busy returns to 0 once the
-core has taken the command, within 10 ``rclk`` cycles while both clocks run.
-A command written while busy is 1 is ignored. Writes to ``CONTROL`` and the
-map are accepted at any time and reach the core only with the next apply
-command, which takes the values that they hold when it is written.
+A transfer carries one command from the node to the core. Software starts
+one by a write to ``COMMAND`` with bit 0 or bit 1 set, and the node starts
+an apply of its own after each reset (see below). ``STATUS.busy`` is 1 while
+a transfer is in flight or a software command is held. A transfer ends once
+the core has taken the command, within 10 ``rclk`` cycles while both clocks
+run. Writes to ``CONTROL`` and the map are accepted at any time and reach
+the core only with the next apply, which takes the values that they hold
+in the cycle in which its transfer starts.
+
+A write to ``COMMAND`` with bit 0 or bit 1 set has one of three outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - When it is written
+     - Outcome
+   * - busy is 0, and the node does not start its own apply in that cycle
+     - its transfer starts at once
+   * - the node's own apply is in flight or starts in that cycle, and no
+       command is held
+     - it is held, and its transfer starts in the cycle in which the
+       node's apply has ended, with the values of that cycle
+   * - a software transfer is in flight, or a command is held
+     - it is ignored
+
+Busy stays 1 from the node's apply through the held command's transfer,
+so software that writes a command and waits for busy to read 0 always
+waits for its own command.
 
 - Apply: the core takes the new settings between two flits, as described
   under Configuration changes.
@@ -428,25 +471,44 @@ the snapshot registers read 0 until the next snapshot.
 ``rclk`` reset does not clear it. A command that reaches the core while
 it is in reset is taken without effect.
 
-After a core reset
-~~~~~~~~~~~~~~~~~~
+Automatic apply
+~~~~~~~~~~~~~~~
 
-A ``cclk`` reset returns the core's bank enables and slot-type map to their
-reset values, while ``CONTROL`` and the map registers on the ring keep the
-values last written and read them back. Records are encoded with the reset
-values until the next apply command. Software that finds
-``STATUS.core_reset_seen`` set restores the programmed settings:
+Every record is encoded with the ``CONTROL`` and map values that the ring
+held when the last apply transfer that the core took before the record's
+flit started, and the ring reads back the values that the core uses until
+software writes ``CONTROL`` or the map again. The node keeps this true
+across resets with an apply of its own:
 
-1. Wait until ``STATUS.core_in_reset`` reads 0.
-2. Write 1 to ``STATUS`` bit 2, which clears ``core_reset_seen``.
-3. Write ``COMMAND`` with bit 0 set and wait until ``STATUS.busy`` reads 0.
-4. Read ``STATUS`` again. If ``core_reset_seen`` is set, another core reset
-   came in the meantime, and the steps are repeated.
+- The node is armed by its own reset and by every ``rclk`` cycle in which
+  ``STATUS.core_in_reset`` is 1.
+- It starts its apply in the first ``rclk`` cycle in which it is armed, out
+  of reset, ``STATUS.core_in_reset`` is 0, no transfer is in flight and no
+  command is held, and it is then no longer armed. The apply carries bit 0
+  alone, with the values that ``CONTROL`` and the map hold in that cycle.
+- A ``cclk`` reset that comes while the node's apply is in flight takes it
+  without effect. Every ``cclk`` reset lasts long enough to be seen on
+  ``rclk``, so it arms the node again and the apply is repeated.
 
-The first record encoded with the restored settings has ``egr_side`` bit 6
-set in its last word, as after any apply command. Records between the end
-of the reset and that one carry the reset settings, and a trace reader must
-decode them with the reset map.
+Each reset of ``cclk_rst_n`` or ``rclk_rst_n`` therefore ends with at least
+one automatic apply that the core takes out of reset, and resets that
+overlap end with one. An apply taken in reset has no effect and is
+followed by another.
+
+After a ``cclk`` reset the core starts no flit until it has taken an apply
+out of reset, normally the node's own. Flits that arrive meanwhile are
+refused and counted in the drop mark, and the buffer is empty when tracing
+restarts. The first record has the loss bit on its first word and bit 6 on
+its last word, and is encoded with the ring's values. Software needs no
+restore sequence, and ``STATUS.core_reset_seen`` still reports the reset.
+While ``rclk_rst_n`` is low the core goes on waiting, however long that
+lasts.
+
+After an ``rclk`` reset alone the ring registers hold their reset values,
+and the node's apply gives the core these values between two flits, like
+any apply. Tracing goes on meanwhile, no flit is refused because of it, and
+no record gets the loss bit from it. The first record encoded with the
+reset values has bit 6 on its last word.
 
 Counters
 ~~~~~~~~
@@ -503,34 +565,125 @@ What each reset does alone:
    * - ``fclk_rst_n``
      - Beats are ignored while it is low, and flits are refused until the
        buffer is re-aligned. Flits not yet started by the core are discarded
-       and not counted, and so is a flit being written. No record marks
-       these flits, so the trace shows no gap where they were. A flit that
-       the core has started is traced in full. The drop mark being collected
-       is lost. Flits refused while re-aligning count in the next record's
-       drop mark, and may or may not count in the dropped-flit counter.
+       and not counted, and so is a flit being written. A flit that the core
+       has started is traced in full. The drop mark being collected is lost.
+       Flits refused while re-aligning count in the next record's drop mark,
+       and may or may not count in the dropped-flit counter. The first record
+       after the reset has the loss bit.
    * - ``cclk_rst_n``
      - ``egr_valid`` goes to 0 within 4 cycles of the reset going low, and the
        words held in egress, the flit in the core and every waiting flit are
        discarded. No drop mark counts the discarded flits. Flits arriving
-       meanwhile are dropped. They count in the next record's drop mark,
-       and in the dropped-flit counter when their beat 0 arrives more than
-       8 cycles after ``cclk_rst_n`` rises (earlier ones may or may not
-       count). A flit whose beats straddle the fall of ``cclk_rst_n`` may
-       be discarded or dropped. Dictionaries, counters and the core
-       settings return to their reset values. A record may still leave
-       egress in the 4 cycles after the fall, and the first record of a
-       flit that arrived after the fall has ``egr_side`` bit 6 set.
+       meanwhile, and until the core has taken its automatic apply, are
+       refused. They count in the next record's drop mark, and in the
+       dropped-flit counter when their beat 0 arrives more than 8 cycles
+       after ``cclk_rst_n`` rises (earlier ones may or may not count). A
+       flit whose beats straddle the fall of ``cclk_rst_n`` may be discarded
+       or refused. Dictionaries and counters return to their reset values,
+       and the core takes the ring's settings from the automatic apply. A
+       record may still leave egress in the 4 cycles after the fall. The
+       first record after the reset has the loss bit on its first word and
+       bit 6 on its last word.
    * - ``rclk_rst_n``
      - The ring registers return to their reset values. A command in
-       flight may or may not take effect. The core keeps the settings that it
-       was last given.
+       flight may or may not take effect, and a held command is dropped.
+       The node's automatic apply then gives the core the reset values
+       between two flits, and no flit is refused or lost.
+
+Resets together or overlapping add their effects. Flits are refused from
+the first fall until the last of the recoveries below has ended, and the
+first record after them has the loss bit if ``fclk_rst_n`` or
+``cclk_rst_n`` was among them.
+
+Recovery
+~~~~~~~~
 
 Each reset pin passes a three-stage synchronizer, so the logic behind it
-leaves reset at the third rising edge of its clock after the pin rises.
-Once a reset has ended, the block is back in service when it has
-re-aligned: the first beat 0 that arrives 64 cycles of ``fclk`` after both
-``fclk_rst_n`` and ``cclk_rst_n`` are high is accepted (buffer space
-permitting), the ring word registered at the fourth rising edge of ``rclk``
-after ``rclk_rst_n`` rises, and every later one, is handled normally, and
-``egr_ready`` is taken from the fourth rising edge of ``cclk`` after
-``cclk_rst_n`` rises.
+leaves reset at the third rising edge of its clock after the pin rises. The
+block is back in service after these bounds, each counted from the rise of
+the named pins, with every clock running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Back in service
+   * - ``fclk_rst_n``
+     - the first beat 0 that arrives 64 ``fclk`` cycles after both
+       ``fclk_rst_n`` and ``cclk_rst_n`` are high is accepted, buffer space
+       permitting
+   * - ``cclk_rst_n``
+     - the first beat 0 that arrives both 64 ``fclk`` cycles after
+       ``fclk_rst_n`` and ``cclk_rst_n`` are high and 8 ``rclk`` cycles
+       after ``cclk_rst_n`` and ``rclk_rst_n`` are high (18 ``rclk`` cycles
+       if a software transfer was in flight at the later rise) is accepted,
+       buffer space permitting. ``egr_ready`` is taken from the fourth
+       rising edge of ``cclk``.
+   * - ``rclk_rst_n``
+     - the ring word registered at the fourth rising edge of ``rclk`` and
+       every later one are handled normally; the automatic apply reaches
+       the core within 8 ``rclk`` cycles, or 18 if a software transfer was
+       in flight, while the core is out of reset
+
+The bound after a ``cclk`` reset follows from the synchronizer depths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - core leaves reset, and its reset flag falls
+     - 4 ``cclk`` cycles
+   * - the node sees the flag fall (two-stage synchronizer and phase)
+     - 3 ``rclk`` cycles
+   * - the node starts its apply
+     - 1 ``rclk`` cycle
+   * - the core sees the request (two-stage synchronizer and phase), takes
+       the apply and ends its hold
+     - 5 ``cclk`` cycles
+   * - the writer sees the hold end (two-stage synchronizer and phase) and
+       the capture register takes the beat
+     - 4 ``fclk`` cycles
+   * - a software transfer that is still in flight ends first
+     - up to 10 ``rclk`` cycles
+
+The sum is 4 ``rclk`` cycles and about 13 ns, so 8 ``rclk`` cycles leaves
+more than 2 ``rclk`` cycles of margin, and 18 covers the software transfer.
+
+Release 1.0
+-----------
+
+Release 1.0 stays buildable and signed off. It differs from this document
+only here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.0
+   * - ``egr_side`` bit 6 on a record's first word
+     - the loss bit
+     - always 0
+   * - flits lost to a reset of ``fclk`` or ``cclk``
+     - marked by the loss bit
+     - not marked, so the trace shows no gap
+   * - settings after a ``cclk`` reset
+     - the ring's values, from the automatic apply, before tracing restarts
+     - the reset values, until software sends an apply; tracing restarts
+       without waiting
+   * - settings after an ``rclk`` reset alone
+     - the ring's reset values, from the automatic apply
+     - the core keeps the settings that it was last given
+   * - ``COMMAND`` written while busy
+     - held once while the node's apply is in flight, otherwise ignored
+     - ignored
+   * - flit refused after a ``cclk`` reset
+     - until 8 ``rclk`` cycles (18 with a software transfer in flight)
+       after ``cclk_rst_n`` and ``rclk_rst_n`` are high
+     - until 64 ``fclk`` cycles after ``fclk_rst_n`` and ``cclk_rst_n``
+       are high
+   * - software after a core reset
+     - nothing to do
+     - clears ``STATUS.core_reset_seen`` and sends an apply, as the
+       release 1.0 interface, section After a core reset, describes
