@@ -448,7 +448,8 @@ A write to ``COMMAND`` with bit 0 or bit 1 set has one of three outcomes:
        command is held
      - it is held, and its transfer starts in the cycle in which the
        node's apply has ended, with the values of that cycle
-   * - a software transfer is in flight, or a command is held
+   * - any other transfer is in flight (a software one, or one left over
+       from an ``rclk`` reset), or a command is held
      - it is ignored
 
 Busy stays 1 from the node's apply through the held command's transfer,
@@ -458,9 +459,9 @@ waits for its own command.
 - Apply: the core takes the new settings between two flits, as described
   under Configuration changes.
 - Snapshot: the core copies the four counters in one ``cclk`` cycle, so the
-  snapshot counts every event up to one edge and none after it. While busy
-  is 1 the snapshot registers read 0. A snapshot with bit 0 also set is taken
-  in the cycle that the command reaches the core.
+  snapshot counts every event up to one edge and none after it. While a
+  transfer is in flight the snapshot registers read 0. A snapshot with bit 0
+  also set is taken in the cycle that the command reaches the core.
 
 A ``cclk`` reset clears the snapshot registers, and a read while
 ``STATUS.core_in_reset`` is 1 may return any value. After an ``rclk`` reset
@@ -616,14 +617,14 @@ the named pins, with every clock running:
      - the first beat 0 that arrives both 64 ``fclk`` cycles after
        ``fclk_rst_n`` and ``cclk_rst_n`` are high and 8 ``rclk`` cycles
        after ``cclk_rst_n`` and ``rclk_rst_n`` are high (18 ``rclk`` cycles
-       if a software transfer was in flight at the later rise) is accepted,
-       buffer space permitting. ``egr_ready`` is taken from the fourth
-       rising edge of ``cclk``.
+       if software has a transfer in flight at any time between the later
+       rise and the node's apply) is accepted, buffer space permitting.
+       ``egr_ready`` is taken from the fourth rising edge of ``cclk``.
    * - ``rclk_rst_n``
      - the ring word registered at the fourth rising edge of ``rclk`` and
        every later one are handled normally; the automatic apply reaches
-       the core within 8 ``rclk`` cycles, or 18 if a software transfer was
-       in flight, while the core is out of reset
+       the core within 8 ``rclk`` cycles, or 18 if a software transfer is in
+       flight meanwhile, while the core is out of reset
 
 The bound after a ``cclk`` reset follows from the synchronizer depths:
 

@@ -266,6 +266,124 @@ longer than a reset alone. The interface gives 64 ``fclk`` cycles after both
 pins rise, and the testbench's reset runs send a beat 0 at that point and
 check that it is traced.
 
+Reset recovery in release 1.1
+-----------------------------
+
+Release 1.1 adds the loss bit and the automatic apply (interface
+specification, sections Word packing and Automatic apply) as a patch on the
+release 1.0 RTL, brought into the routed 1.0 database by an ECO. It adds 11
+flops and no clock gate, synchronizer or crossing. Every new flop is reset
+synchronously by its own domain and sits behind an existing clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Gate
+     - Logic
+   * - ``u_ingress.loss``
+     - ``fclk``
+     - ``u_control_gate``
+     - set by reset and while ``writer_hold`` or the synchronized
+       ``reader_hold`` is 1; cleared on the last beat of an accepted flit
+   * - ``u_counters.settings_wanted``
+     - ``cclk``
+     - ``command_gate``
+     - set by reset; cleared when the core takes an apply out of reset
+   * - ``u_packer.compact_loss``
+     - ``cclk``
+     - ``compact_data_gate``
+     - the loss flag of group 0's flit
+   * - ``u_packer.accumulator_slot[0..2].loss``
+     - ``cclk``
+     - slot gates
+     - moves with the slot's record start flag
+   * - ``u_ring.armed``
+     - ``rclk``
+     - ``u_status_gate``
+     - set by reset and while the synchronized ``core_in_reset`` is 1;
+       cleared when the node starts its own apply
+   * - ``u_ring.own_transfer``
+     - ``rclk``
+     - ``u_command_gate``
+     - the transfer in flight is the node's own apply
+   * - ``u_ring.held``, ``held_apply``, ``held_snapshot``
+     - ``rclk``
+     - ``u_status_gate``
+     - the software command held behind the node's own apply
+
+The existing registers that change are ``u_reader.reader_hold``, which
+also stays up while ``settings_wanted`` is 1, the ring's ``cmd_apply``,
+``cmd_snapshot`` and ``snapshot_taken``, which take the held or automatic
+command, ``ring_out_data[0]`` (``STATUS.busy``, which now includes a held
+command), and bit 518 of the four egress entries, where ``egr_side`` bit 6
+becomes the cleared mark or the loss flag. The enables of the ring's
+command and status gates and the write data of macro 7 bit 48 change too.
+``eco/endpoints.txt`` lists these endpoints for the ECO.
+
+The ring node starts at most one transfer a cycle, in this order: a held
+command, once no transfer is in flight; the node's own apply, once it is
+armed, the core is seen out of reset, nothing is in flight and nothing is
+held; a software write, once the node is not busy and its own apply does
+not start. A software write that meets the node's own apply, in flight or
+starting, is held if nothing is held yet.
+
+The loss flag is written on the last beat, byte 254 bit 0, into macro 7
+bit 48, beside the drop mark in byte 255 (review E2). Counted in core
+cycles from the flit's first buffer read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Flag in
+     - Beside it
+   * - 4
+     - macro 7 output bit 48
+     -
+   * - 5
+     - ``u_parser.held_data[496]``
+     - group 0 at the packer's input
+   * - 6
+     - ``u_packer.compact_loss``
+     - group 0 in the compact stage
+   * - 7
+     - accumulator slot ``loss``
+     - group 0's data and record start flag
+   * - 8
+     - ``egr_side`` bit 6
+     - the record's first word at egress
+
+The flag enters the accumulator on the same edge as group 0, so no first
+word can leave before it. Every stage from the read clock to the
+accumulator advances on ``advance``, so a stall keeps beat 3 and group 0
+together, and an assertion checks that alignment in every cycle. The hop
+from ``held_data[496]``, north of the macros, to ``compact_loss`` in the
+packer is one gate long but crosses the block, so the ECO repairs its
+setup if it must.
+
+The recovery bound after a ``cclk`` reset (interface specification,
+section Recovery) sums the synchronizer depths. Each two-stage synchronizer
+takes 2 edges, or 3 when its first stage resolves late:
+
+- the core leaves reset at the 3rd (4th) ``cclk`` edge after the pin rises,
+  and its reset flag falls one edge later;
+- the node sees the flag fall 2 (3) ``rclk`` edges later and starts its
+  apply at the next ``rclk`` edge;
+- ``settings_wanted`` falls at the 3rd (4th) ``cclk`` edge after the
+  toggle, and ``reader_hold`` one edge later;
+- the writer sees the hold end 2 (3) ``fclk`` edges later, and a beat 0
+  sampled at or after that edge is accepted.
+
+With every stage late this is about 53 ns, against the bound of 8 ``rclk``
+cycles. A snapshot command that software starts as late as possible delays
+the node's apply by up to 3 (4) ``rclk`` cycles, about 83 ns, which the
+bound of 18 ``rclk`` cycles covers. After an ``rclk`` reset alone the node
+starts its apply at the 4th (5th) ``rclk`` edge and the core takes it 3 (4)
+``cclk`` edges later. An ``fclk`` reset keeps the 1.0 path and its bound of
+64 ``fclk`` cycles.
+
 Crossings
 ---------
 
