@@ -7,7 +7,8 @@ through the plan. The table keeps every fault that was shown with a failing
 case, the fix that the plan and the design now carry, and the test or run
 that covers it. A second review of the plan added cases S1 to S6. S4 and S5
 are weaknesses of the specified reset behaviour that release 1.0 keeps and
-lists as open; a functional change after that release is to remove them.
+lists as open. Release 1.1 removes them by a functional ECO, whose plan was
+reviewed once more in the same way and gave cases E1 to E4.
 
 .. list-table::
    :header-rows: 1
@@ -131,24 +132,25 @@ lists as open; a functional change after that release is to remove them.
        drop mark counts only flits refused at ingress, so the trace reads as
        contiguous although flits are missing.
      - medium
-     - None in release 1.0. The interface specification states the loss,
-       and the behaviour is kept. Open weakness, to be fixed by a status
-       bit for an unknown count of lost flits after that release.
+     - None in release 1.0, which states the loss and keeps it. Release 1.1
+       sets the loss bit (``egr_side`` bit 6 on a record's first word) on
+       the first record after every ``fclk`` or ``cclk`` reset.
      - bench ``test=reset_fclk`` and ``test=reset_cclk`` (each reset alone
        at its minimum length in mid-traffic with flits waiting, trace
-       checked against the specification)
+       checked against the specification); on the 1.1 copy the same runs
+       check the loss bit on every record
    * - S5
      - After a ``cclk`` reset alone the core encodes with its reset enables
        and slot-type map, while the ring still reads back the programmed
        values and nothing sends them again.
      - medium
-     - None in release 1.0. ``STATUS.core_reset_seen`` flags the reset, and
-       the interface specification gives the software's restore sequence
-       (clear the bit, send an apply command). Open weakness, to be fixed by
-       the same later change.
-     - bench ``test=reset_cclk`` (map and enables programmed, ``cclk`` reset,
-       ``core_reset_seen`` set, records with the reset settings, an apply
-       command restores the programmed ones)
+     - None in release 1.0, where ``STATUS.core_reset_seen`` flags the reset
+       and software restores the settings. Release 1.1 sends the ring's
+       settings by itself after every ``cclk`` or ``rclk`` reset, and the
+       core traces nothing until it has taken them (E1 to E4).
+     - bench ``test=reset_cclk`` (map and enables programmed, ``cclk``
+       reset); in 1.0 the records carry the reset settings until an apply,
+       on the 1.1 copy the programmed settings return without software
    * - S6
      - The port budgets count from the block's mean register clock arrival,
        so they hold only while the chip's tree keeps each neighbour's
@@ -161,3 +163,64 @@ lists as open; a functional change after that release is to remove them.
        counts the buffers of each port interface.
      - ``make port-windows`` after the sign-off run, hold-buffer report by
        cause (``runs/r10_repeatable_build.rst``)
+   * - E1
+     - The node started its automatic apply as soon as it saw the core's
+       reset flag, while the core was still in reset (at power-up with
+       ``rclk_rst_n`` rising first, or a ``cclk`` reset at its minimum
+       length). The core took the command without effect, the one transfer
+       was spent, and tracing stopped for good. A second ``cclk`` reset just
+       after the core took the apply was missed too, because the ``rclk``
+       synchronizer never saw the flag fall.
+     - high
+     - The node is armed by its own reset and while its synchronized
+       ``core_in_reset`` is 1, and starts once that copy is 0 and no
+       transfer is in flight. Every ``cclk`` reset is long enough for
+       ``rclk`` to see, so a swallowed transfer arms the node again.
+     - bench on the 1.1 copy: ``test=reset_all`` (``cclk`` and ``rclk``
+       resets with ``rclk_rst_n`` released first and last, every fall and
+       rise order, a core reset 0 to 35 cycles after an apply reaches the
+       node) and ``test=reset_cclk`` (a second core reset swept in 1 ns
+       steps around the core's apply)
+   * - E2
+     - After an ``fclk`` reset the writer cleared its loss flag at beat 0
+       of the next flit. A new beat 0 then abandoned that flit, and the
+       record that followed showed drop mark 1 and no loss bit although
+       about eleven flits were missing.
+     - medium
+     - The flag is written and cleared with the drop mark, on the last beat
+       of an accepted flit, and the writer's reset sets it.
+     - bench on the 1.1 copy: ``test=reset_fclk`` (an ``fclk`` reset
+       with flits waiting, then a flit abandoned after 1, 2 or 3 beats; the
+       first record has the loss bit)
+   * - E3
+     - Software wrote ``CONTROL`` and both map registers and then an apply.
+       The automatic transfer started between the map writes with a mixed
+       set, and the software's apply was ignored because the node was
+       busy. The core kept the old ``SLOT_MAP1`` while the ring read back
+       the new one.
+     - medium
+     - A software command written while the node's own apply is in flight
+       is held once and started when that transfer ends, with the settings
+       of that cycle. Busy stays 1 until the held command has been taken.
+     - bench on the 1.1 copy: ``test=reset_rclk`` (the configuration
+       sequence started at each ring edge from -3 to +10 around the node's
+       apply after a core reset, and a snapshot command around the apply
+       after a ring reset; records decode with the software's settings and
+       the snapshot is taken)
+   * - E4
+     - The plan restored the settings inside the 64-cycle re-alignment
+       window, but the writer restarts 7 to 10 ns after a ``cclk`` reset
+       while the restore takes about 45 ns, and up to 140 ns with a
+       software command in flight. About ten flits then waited at full
+       rate, the backlog never drained on a busy link, and egress
+       back-pressure of about 20 cycles dropped flits where release 1.0
+       absorbed about 60.
+     - medium
+     - The reader holds until the core has taken an apply out of reset, so
+       flits are refused, counted and marked meanwhile, and tracing
+       restarts with an empty buffer. The interface specification restates
+       the bound after each reset (section Recovery).
+     - bench on the 1.1 copy: ``test=reset_cclk`` (a core reset at full
+       rate with a software command in flight; the beat 0 sent at the
+       18-cycle bound is traced, and the first record has the loss bit and
+       a drop mark of at least the refused count)

@@ -431,7 +431,7 @@ one by a write to ``COMMAND`` with bit 0 or bit 1 set, and the node starts
 an apply of its own after each reset (see below). ``STATUS.busy`` is 1 while
 a transfer is in flight or a software command is held. A transfer ends once
 the core has taken the command, within 10 ``rclk`` cycles while both clocks
-run. Writes to ``CONTROL`` and the map are accepted at any time and reach
+run, so busy lasts up to 20 ``rclk`` cycles when a command is held. Writes to ``CONTROL`` and the map are accepted at any time and reach
 the core only with the next apply, which takes the values that they hold
 in the cycle in which its transfer starts.
 
@@ -491,10 +491,13 @@ across resets with an apply of its own:
   without effect. Every ``cclk`` reset lasts long enough to be seen on
   ``rclk``, so it arms the node again and the apply is repeated.
 
-Each reset of ``cclk_rst_n`` or ``rclk_rst_n`` therefore ends with at least
-one automatic apply that the core takes out of reset, and resets that
-overlap end with one. An apply taken in reset has no effect and is
-followed by another.
+Each reset of ``cclk_rst_n`` or ``rclk_rst_n`` therefore ends with one
+automatic apply that the core takes out of reset, and resets that overlap
+end with one. An apply taken in reset has no effect and is followed by
+another. The node's own reset passes its three-stage synchronizer, so when
+``rclk_rst_n`` falls less than 3 ``rclk`` cycles before ``cclk_rst_n``
+rises, the node may still send an apply that the core takes before the
+node's reset begins, and the ``rclk`` reset then ends with a second one.
 
 After a ``cclk`` reset the core starts no flit until it has taken an apply
 out of reset, normally the node's own. Flits that arrive meanwhile are
@@ -502,8 +505,9 @@ refused and counted in the drop mark, and the buffer is empty when tracing
 restarts. The first record has the loss bit on its first word and bit 6 on
 its last word, and is encoded with the ring's values. Software needs no
 restore sequence, and ``STATUS.core_reset_seen`` still reports the reset.
-While ``rclk_rst_n`` is low the core goes on waiting, however long that
-lasts.
+While the node is in reset, from the third ``rclk`` edge after
+``rclk_rst_n`` falls to the third after it rises, the core goes on waiting,
+however long that lasts.
 
 After an ``rclk`` reset alone the ring registers hold their reset values,
 and the node's apply gives the core these values between two flits, like
