@@ -454,7 +454,10 @@ A write to ``COMMAND`` with bit 0 or bit 1 set has one of three outcomes:
 
 Busy stays 1 from the node's apply through the held command's transfer,
 so software that writes a command and waits for busy to read 0 always
-waits for its own command.
+waits for its own command. When an ``rclk`` reset and a ``cclk`` reset
+overlap, busy may read 1 for a few ``rclk`` cycles after the ``rclk``
+reset with no transfer in flight, and a command written then may be
+ignored.
 
 - Apply: the core takes the new settings between two flits, as described
   under Configuration changes.
