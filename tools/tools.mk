@@ -12,9 +12,10 @@ synthesize = env SYNTH_DIR=$(abspath $(1)) ENTRIES=$(2) BY_UNIT=$(3) THREADS=$(T
 
 # LAYOUT
 # A deadline or checkpoint from the caller's environment would end long steps
-# by wall time or resume an older run, so both are cleared.
-# $(1): stage script, $(2): log file
-layout = env -u PNR_DEADLINE -u PNR_CHECKPOINT PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ftc.v \
+# by wall time or resume an older run, so both are cleared. Settings in the
+# third argument come last, so they override the folders.
+# $(1): stage script, $(2): log file, $(3): more settings
+layout = env -u PNR_DEADLINE -u PNR_CHECKPOINT PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ftc.v $(3) \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # EQUIVALENCE
