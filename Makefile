@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -304,6 +304,92 @@ port-windows: $(PNR_DIR)/final.def
 mutant-proofs:
 	tests/cases/mutants/run.sh $(abspath $(BUILD))/mutant_proofs
 
+# RELEASE 1.1 ECO
+# Release 1.1 is release 1.0 with a functional change, brought in as an ECO
+# on the routed 1.0 database. The RTL and testbench changes are patches in
+# eco/, applied to a copy under build/eco/src. The copy is synthesized and
+# the ECO stages run in a second make whose build folders point into
+# build/eco, so that the 1.0 rules and the own checks serve it unchanged.
+# The ECO's database keeps the 1.0 stage name 14_finish, and the second
+# make is told not to rebuild it by the 1.0 stages.
+ECO_BUILD := $(abspath $(BUILD))/eco
+ECO_SOURCE := $(BUILD)/eco/src
+ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(ECO_BUILD)/pnr/$(file))
+eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_BUILD)/pnr SYNTH_DIR=$(ECO_BUILD)/synth \
+	STAMPS=$(BUILD)/eco/stamps RTL_FILES="$(ECO_RTL_FILES)" ECO_BASE=$(PNR_DIR) \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_eco1 $(1)
+
+$(STAMPS)/eco_source: FORCE
+	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(ECO_PATCHES),)
+
+$(ECO_SOURCE)/applied: $(STAMPS)/eco_source
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+eco-synth: eco-source
+	$(call eco_make,synth)
+
+# ECO STAGES
+# The patch stage copies the changed endpoints' fan-in cones from the patched
+# netlist into the 1.0 database, places and repairs the new cells with the
+# others locked and untouched; the route stage routes the touched nets; the
+# finish stage fills, checks and writes the ECO's DEF, netlist and database.
+ECO_PNR_DIR := $(ECO_BUILD)/pnr
+
+# The second make, which has ECO_BASE, runs only the 1.0 rules on the ECO's
+# folders, so these rules stay out of it.
+ifndef ECO_BASE
+ECO_SCRIPTS := flow/eco/common.tcl flow/eco/netlist.tcl flow/eco/cones.tcl scripts/scan_chain.tcl $(FLOW_COMMON) $(BACK_INPUTS)
+eco_layout = $(call layout,$(1),$(2),PNR_DIR=$(ECO_PNR_DIR) NETLIST=$(ECO_BUILD)/synth/ftc.v ECO_BASE=$(PNR_DIR) ECO_ENDPOINTS=eco/endpoints.txt)
+
+$(ECO_BUILD)/synth/ftc.v: eco-synth
+
+$(STAMPS)/eco_patch: $(ECO_BUILD)/synth/ftc.v $(PNR_DIR)/14_finish.odb FORCE
+	$(call stamp,$@,$(ECO_BUILD)/synth/ftc.v eco/endpoints.txt $(PNR_DIR)/14_finish.odb $(PNR_DIR)/chains.txt flow/eco/patch.tcl $(ECO_SCRIPTS),)
+
+$(ECO_PNR_DIR)/eco_1_patch.odb: $(STAMPS)/eco_patch
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	$(call eco_layout,flow/eco/patch.tcl,$(ECO_PNR_DIR)/logs/eco_1_patch.log) > /dev/null
+
+$(STAMPS)/eco_route: $(ECO_PNR_DIR)/eco_1_patch.odb FORCE
+	$(call stamp,$@,$< flow/eco/route.tcl $(ECO_SCRIPTS),)
+
+$(ECO_PNR_DIR)/eco_2_route.odb: $(STAMPS)/eco_route
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	$(call eco_layout,flow/eco/route.tcl,$(ECO_PNR_DIR)/logs/eco_2_route.log) > /dev/null
+
+$(STAMPS)/eco_finish: $(ECO_PNR_DIR)/eco_2_route.odb FORCE
+	$(call stamp,$@,$< $(PNR_DIR)/pin_order.csv $(PNR_DIR)/6_scan_swap.odb flow/eco/finish.tcl $(ECO_SCRIPTS),)
+
+$(ECO_PNR_DIR)/14_finish.odb: $(STAMPS)/eco_finish
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	$(call eco_layout,flow/eco/finish.tcl,$(ECO_PNR_DIR)/logs/14_finish.log) > /dev/null
+	@cat $(ECO_PNR_DIR)/reports/eco.txt | sed -n '1,12p'
+
+# The ECO's GDS comes from the second make's 1.0 rules, which must not
+# rebuild the ECO's database.
+eco: $(ECO_PNR_DIR)/14_finish.odb
+	$(call eco_make,$(ECO_KEEP) final)
+
+# The patch stage's own checks, each of which must stop the stage with its
+# own message on a fault put into the patched netlist or the edited layout.
+eco_case = $(call layout,flow/eco/patch.tcl,$(ECO_BUILD)/cases/$(1).log,PNR_DIR=$(ECO_BUILD)/cases/$(1) \
+	NETLIST=$(ECO_BUILD)/synth/ftc.v ECO_BASE=$(PNR_DIR) ECO_ENDPOINTS=eco/endpoints.txt ECO_CASE=tests/cases/eco_$(1).tcl)
+
+eco-cases: $(STAMPS)/eco_patch
+	@mkdir -p $(ECO_BUILD)/cases
+	@$(call expect_failure,$(call eco_case,cone_fault),$(ECO_BUILD)/cases/cone_fault.log,faults in the copied cones)
+	@$(call expect_failure,$(call eco_case,gate_moved),$(ECO_BUILD)/cases/gate_moved.log,registers change their clock gate)
+	@$(call expect_failure,$(call eco_case,open_input),$(ECO_BUILD)/cases/open_input.log,is open)
+	@echo "eco-cases: 3 bad cases failed as they must"
+endif
+
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
 # the project's own checks with the views and their check, and the port
@@ -320,4 +406,15 @@ signoff: final
 	signoff run signoff/ftc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory port-windows || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# Release 1.1: the ECO, its sign-off, and the own checks on its layout and
+# its patched RTL.
+signoff-eco: eco
+	@status=0; \
+	signoff run signoff/ftc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-cases || status=1; \
+	$(call eco_make,$(ECO_KEEP) -k own-checks) || status=1; \
+	$(call eco_make,$(ECO_KEEP) port-windows) || status=1; \
 	exit $$status

@@ -22,9 +22,10 @@ step() {
 }
 
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/ftc.toml "$@" --out "$out" | tail -25
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" | tail -25
     local verdict
     verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$out/report.json" 2>/dev/null)
     echo "verdict: ${verdict:-none}"
@@ -36,13 +37,19 @@ signoff_step() {
 
 # FUNCTION
 step "function (lock, design, bench, coverage, mutants)" \
-    signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+    signoff_step signoff/ftc.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+
+# FUNCTION OF RELEASE 1.1
+# The patched copy of the RTL and testbench, with its own configuration.
+step "release 1.1 patches apply" make eco-source
+step "release 1.1 function (lock, design, bench, coverage, mutants)" \
+    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 8
 
 # FLOW THROUGH PLACEMENT
 step "flow through placement, with its checks" make ci-flow
 step "equivalence of the placed netlist with the RTL" make equivalence
 step "early sign-off on the placed design" \
-    signoff_step build/signoff/ci-early --early build/pnr/placed.def -j 8
+    signoff_step signoff/ftc.toml build/signoff/ci-early --early build/pnr/placed.def -j 8
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
