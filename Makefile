@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases eco-views views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -376,6 +376,10 @@ $(ECO_PNR_DIR)/14_finish.odb: $(STAMPS)/eco_finish
 # rebuild the ECO's database.
 eco: $(ECO_PNR_DIR)/14_finish.odb
 	$(call eco_make,$(ECO_KEEP) final)
+
+# The hand-off views of release 1.1, from the ECO's database.
+eco-views: eco
+	$(call eco_make,$(ECO_KEEP) views)
 
 # The patch stage's own checks, each of which must stop the stage with its
 # own message on a fault put into the patched netlist or the edited layout.

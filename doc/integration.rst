@@ -199,3 +199,32 @@ netlist passed every chain (zero delay), and the chains' lengths differ by
 The scan ports are timed on ``sclk`` in shift, with 4 ns in and out and
 30 ps of minimum input delay on the ingress bus and ``egr_ready``, whose
 neighbours hold their outputs in every mode.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the release 1.0 layout. Outline, pins, pin order,
+supply straps and the place of every 1.0 cell stay as they were, so the
+chip's floorplan, grid and pin connections of 1.0 serve it unchanged.
+``make eco-views`` writes its views in the same form as 1.0's, under
+``build/eco/pnr`` in place of ``build/pnr``, with ``chains.txt`` there
+giving the new chain order.
+
+What the chip sees differently, from run ``r12``:
+
+- The ring interface's window is -7.6 to +49.2 ps (1.0: -6.9 to +49.1 ps),
+  the trace writer's -49.3 to +24.3 ps and the front end's -9.3 to
+  +255.3 ps. The ring's early edge is still below the 10 ps hold
+  uncertainty, and the risk above stands.
+- The ring tree's latest register is at 264.4 ps at SS (1.0: 241.4 ps) and
+  the tree's skew is 28.5 ps, because four new flops load the clock net of
+  the ring's status gate. The ring's mean register arrival, which the
+  windows count from, hardly moves.
+- The chains hold 632 to 638 flops. Eleven new flops are stitched into
+  chains of their own domain, so no chain changes domain where it did not
+  before.
+- The static drop is 1.68% per rail, as in 1.0, at 87.7 mW.
+
+Software needs no restore sequence after a core reset any longer
+(``doc/interface.rst``, Automatic apply). The trace reader must take a
+record with the loss bit as the start of a new stretch of the trace.

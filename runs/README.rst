@@ -111,6 +111,17 @@ RTL rest on the working copy of that time and say so.
      - 59,002
      - 8,462
 
+   * - ``r12_eco_1_1``
+     - ``b220864``, checkout
+     - release 1.1 ECO on the 1.0 database, its sign-off and own checks
+     - 107.2
+     - 0.0
+     - 6.9
+     - 0
+     - 0
+     - 59,182
+     - 8,482
+
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs`` the proofs for four of them; neither is a flow run.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10`` and
