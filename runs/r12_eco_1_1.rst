@@ -79,7 +79,14 @@ change to ports, pins, pin order, outline or the placement of any 1.0 cell
 besides the 24 listed removals. ``equiv`` proved the ECO netlist equal to
 the patched copy's synthesis, and ``rtl`` to the patched RTL. The only
 failure is the missing row of the new configuration in
-``runs/signoff.csv``, so the run was repeated with ``--record``.
+``runs/signoff.csv``, so the run was repeated with ``--record``, on the
+same files, in 27 minutes::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ftc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's, and ``runs/signoff.csv`` now holds them
+under ``ftc_eco1``.
 
 The own checks on the ECO layout and the patched RTL all passed after
 their bad cases failed as they must: the scan shift simulation of the 16

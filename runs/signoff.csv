@@ -13,3 +13,17 @@ ftc,setup_slack_ns,0.107281
 ftc,synth_cells,50246
 ftc,timed_endpoints,43123
 ftc,wire_length_um,475137
+ftc_eco1,bench_cycles_per_flit,3.999
+ftc_eco1,cell_area_um2,8481.52
+ftc_eco1,core_area_um2,18165.7
+ftc_eco1,die_area_um2,19424.2
+ftc_eco1,excepted_endpoints,240
+ftc_eco1,exceptions,26
+ftc_eco1,hold_slack_ns,0.006869
+ftc_eco1,max_delays_ns,0.9
+ftc_eco1,period_ns,1
+ftc_eco1,power_mw,87.694
+ftc_eco1,setup_slack_ns,0.107209
+ftc_eco1,synth_cells,49953
+ftc_eco1,timed_endpoints,43167
+ftc_eco1,wire_length_um,477021
