@@ -339,7 +339,8 @@ eco-synth: eco-source
 # The patch stage copies the changed endpoints' fan-in cones from the patched
 # netlist into the 1.0 database, places and repairs the new cells with the
 # others locked and untouched; the route stage routes the touched nets; the
-# finish stage fills, checks and writes the ECO's DEF, netlist and database.
+# 1.0 finish stage fills and writes the layout, and the report stage
+# compares it with the release.
 ECO_PNR_DIR := $(ECO_BUILD)/pnr
 
 # The second make, which has ECO_BASE, runs only the 1.0 rules on the ECO's
@@ -360,21 +361,28 @@ $(ECO_PNR_DIR)/eco_1_patch.odb: $(STAMPS)/eco_patch
 $(STAMPS)/eco_route: $(ECO_PNR_DIR)/eco_1_patch.odb FORCE
 	$(call stamp,$@,$< flow/eco/route.tcl $(ECO_SCRIPTS),)
 
-$(ECO_PNR_DIR)/eco_2_route.odb: $(STAMPS)/eco_route
+$(ECO_PNR_DIR)/13_detail_route.odb: $(STAMPS)/eco_route
 	@mkdir -p $(ECO_PNR_DIR)/logs
-	$(call eco_layout,flow/eco/route.tcl,$(ECO_PNR_DIR)/logs/eco_2_route.log) > /dev/null
+	$(call eco_layout,flow/eco/route.tcl,$(ECO_PNR_DIR)/logs/13_detail_route.log) > /dev/null
 
-$(STAMPS)/eco_finish: $(ECO_PNR_DIR)/eco_2_route.odb FORCE
-	$(call stamp,$@,$< $(PNR_DIR)/pin_order.csv $(PNR_DIR)/6_scan_swap.odb flow/eco/finish.tcl $(ECO_SCRIPTS),)
+# The release's own finish stage fills and checks the ECO's layout and
+# writes its DEF, netlist and database.
+$(STAMPS)/eco_finish: $(ECO_PNR_DIR)/13_detail_route.odb FORCE
+	$(call stamp,$@,$< flow/finish.tcl $(FLOW_COMMON) $(BACK_INPUTS),)
 
 $(ECO_PNR_DIR)/14_finish.odb: $(STAMPS)/eco_finish
-	@mkdir -p $(ECO_PNR_DIR)/logs
-	$(call eco_layout,flow/eco/finish.tcl,$(ECO_PNR_DIR)/logs/14_finish.log) > /dev/null
-	@cat $(ECO_PNR_DIR)/reports/eco.txt | sed -n '1,12p'
+	$(call eco_layout,flow/finish.tcl,$(ECO_PNR_DIR)/logs/14_finish.log) > /dev/null
+
+$(STAMPS)/eco_report: $(ECO_PNR_DIR)/14_finish.odb FORCE
+	$(call stamp,$@,$< $(PNR_DIR)/pin_order.csv $(PNR_DIR)/6_scan_swap.odb flow/eco/report.tcl $(ECO_SCRIPTS),)
+
+$(ECO_PNR_DIR)/reports/eco.txt: $(STAMPS)/eco_report
+	$(call eco_layout,flow/eco/report.tcl,$(ECO_PNR_DIR)/logs/eco_report.log) > /dev/null
+	@sed -n '1,10p' $@
 
 # The ECO's GDS comes from the second make's 1.0 rules, which must not
 # rebuild the ECO's database.
-eco: $(ECO_PNR_DIR)/14_finish.odb
+eco: $(ECO_PNR_DIR)/reports/eco.txt
 	$(call eco_make,$(ECO_KEEP) final)
 
 # The hand-off views of release 1.1, from the ECO's database.

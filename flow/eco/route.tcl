@@ -64,4 +64,4 @@ if {$antennas} {
     fail "$antennas antenna violations after the ECO route"
 }
 
-save_stage eco_2_route
+save_stage 13_detail_route
