@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases eco-views views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases eco-views eco-picture views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -384,6 +384,11 @@ $(ECO_PNR_DIR)/reports/eco.txt: $(STAMPS)/eco_report
 # rebuild the ECO's database.
 eco: $(ECO_PNR_DIR)/reports/eco.txt
 	$(call eco_make,$(ECO_KEEP) final)
+
+# A PNG of the routed release 1.1 layout for the run records.
+eco-picture: eco
+	@mkdir -p $(abspath $(BUILD))/picture
+	$(call draw,$(ECO_PNR_DIR)/final.def,routed_1_1)
 
 # The hand-off views of release 1.1, from the ECO's database.
 eco-views: eco

@@ -134,7 +134,8 @@ reviewed once more in the same way and gave cases E1 to E4.
      - medium
      - None in release 1.0, which states the loss and keeps it. Release 1.1
        sets the loss bit (``egr_side`` bit 6 on a record's first word) on
-       the first record after every ``fclk`` or ``cclk`` reset.
+       the first record after every ``fclk`` or ``cclk`` reset, signed
+       off in runs ``r12`` and ``r13``.
      - bench ``test=reset_fclk`` and ``test=reset_cclk`` (each reset alone
        at its minimum length in mid-traffic with flits waiting, trace
        checked against the specification); on the 1.1 copy the same runs
@@ -147,7 +148,8 @@ reviewed once more in the same way and gave cases E1 to E4.
      - None in release 1.0, where ``STATUS.core_reset_seen`` flags the reset
        and software restores the settings. Release 1.1 sends the ring's
        settings by itself after every ``cclk`` or ``rclk`` reset, and the
-       core traces nothing until it has taken them (E1 to E4).
+       core traces nothing until it has taken them (E1 to E4), signed
+       off in runs ``r12`` and ``r13``.
      - bench ``test=reset_cclk`` (map and enables programmed, ``cclk``
        reset); in 1.0 the records carry the reset settings until an apply,
        on the 1.1 copy the programmed settings return without software

@@ -122,7 +122,19 @@ RTL rest on the working copy of that time and say so.
      - 59,182
      - 8,482
 
+   * - ``r13_release_1_1``
+     - ``a538be2``, fresh clone
+     - release run: ``make signoff`` with the release bars for 1.0 and 1.1
+     - 107.2
+     - 0.0
+     - 6.9
+     - 0
+     - 0
+     - 59,182
+     - 8,482
+
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs`` the proofs for four of them; neither is a flow run.
-``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10`` and
-``r11`` repeated.
+``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
+``r11`` and ``r13`` repeated, under ``ftc``, and those of ``r12``, which
+``r13`` repeated, under ``ftc_eco1``.
