@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases eco-views eco-picture views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -300,9 +300,13 @@ port-windows: $(PNR_DIR)/final.def
 # MUTANT PROOFS
 # Formal proofs that four mutants which survive the testbench change nothing
 # where the ports are defined, each with a bad case that must fail. They take
-# about an hour on one thread and run outside CI and sign-off.
+# about an hour on one thread and run outside CI and sign-off. The release
+# 1.1 copy runs its own patched proofs on its own RTL.
 mutant-proofs:
 	tests/cases/mutants/run.sh $(abspath $(BUILD))/mutant_proofs
+
+eco-mutant-proofs: eco-source
+	$(ECO_SOURCE)/tests/cases/mutants/run.sh $(ECO_BUILD)/mutant_proofs
 
 # RELEASE 1.1 ECO
 # Release 1.1 is release 1.0 with a functional change, brought in as an ECO
@@ -315,18 +319,19 @@ mutant-proofs:
 ECO_BUILD := $(abspath $(BUILD))/eco
 ECO_SOURCE := $(BUILD)/eco/src
 ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/mutant_proofs.patch
 ECO_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(ECO_BUILD)/pnr/$(file))
 eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_BUILD)/pnr SYNTH_DIR=$(ECO_BUILD)/synth \
 	STAMPS=$(BUILD)/eco/stamps RTL_FILES="$(ECO_RTL_FILES)" ECO_BASE=$(PNR_DIR) \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_eco1 $(1)
 
 $(STAMPS)/eco_source: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(ECO_PATCHES),)
+	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(wildcard tests/cases/mutants/*) $(ECO_PATCHES),)
 
 $(ECO_SOURCE)/applied: $(STAMPS)/eco_source
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests/cases
 	cp -r rtl tb $(ECO_SOURCE)/
+	cp -r tests/cases/mutants $(ECO_SOURCE)/tests/cases/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
 	@touch $@
 

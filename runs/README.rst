@@ -134,7 +134,8 @@ RTL rest on the working copy of that time and say so.
      - 8,482
 
 ``r04_mutants`` records the mutant run and its survivors, and
-``r09_mutant_proofs`` the proofs for four of them; neither is a flow run.
+``r09_mutant_proofs`` and ``r14_mutant_proofs_1_1`` the proofs for four of
+them on the 1.0 and the 1.1 RTL; none is a flow run.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
 ``r11`` and ``r13`` repeated, under ``ftc``, and those of ``r12``, which
 ``r13`` repeated, under ``ftc_eco1``.

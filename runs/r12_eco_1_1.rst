@@ -183,7 +183,7 @@ What was not run
 ----------------
 
 The mutant proofs of ``tests/cases/mutants`` were not run on the 1.1 RTL
-in this run. The ECO stage's repair uses estimated parasitics; the figures
+in this run (see ``r14``). The ECO stage's repair uses estimated parasitics; the figures
 above are the sign-off command's, on extracted ones. The buffer macro has a
 typical view only, so paths, power and IR drop through it are estimates, as
 in 1.0.
