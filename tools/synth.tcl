@@ -50,7 +50,7 @@ set_design_rules -same_polarity
 if {!$by_unit} {
     read_sdc -read_dir /opt/signoff $sdc
 } else {
-    create_clock -name cclk -period 1000 [get_ports cclk]
+    create_clock -name cclk -period [expr {[info exists ::env(CCLK_PERIOD)] ? $::env(CCLK_PERIOD) : 1000}] [get_ports cclk]
     create_clock -name fclk -period 999.7 [get_ports fclk]
     create_clock -name rclk -period 10000 [get_ports rclk]
     set_case_analysis 0 [get_ports scan_mode]
