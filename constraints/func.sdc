@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name cclk -period 1000 [get_ports cclk]
+# The 1.2 GHz grade sets CCLK_PERIOD to 833. Release 1.0 and 1.1 run at 1000.
+set cclk_period [expr {[info exists ::env(CCLK_PERIOD)] ? $::env(CCLK_PERIOD) : 1000}]
+create_clock -name cclk -period $cclk_period [get_ports cclk]
 create_clock -name fclk -period 999.7 [get_ports fclk]
 create_clock -name rclk -period 10000 [get_ports rclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -46,29 +48,43 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_in_* ring_node_id[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {ring_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_*}]
 
+# CROSSING BOUNDS
+# Each bound, keyed by the launching clock, lies below the fastest step of the
+# source as the receiving clock sees it. At 1 GHz every clock steps about
+# 1000 ps apart, and 900 ps serves. At 1.2 GHz what fclk or rclk launches is
+# captured by cclk edges 833 ps apart, so its bound is 750 ps. A Gray pointer
+# launched on cclk can step in two successive cclk cycles while fclk samples
+# it, and a bit later than 2 x 833 - 999.7 = 666 ps joins the next step, so
+# its bound is 600 ps. A reset pin takes the bound of its own clock.
+set crossing_bounds [dict create 1000 {cclk 900 fclk 900 rclk 900} 833 {cclk 600 fclk 750 rclk 750}]
+if {![dict exists $crossing_bounds $cclk_period]} {
+    error "no crossing bounds for a cclk period of $cclk_period ps"
+}
+set crossing_bound [dict get $crossing_bounds $cclk_period]
+
 # RESETS
 # Each raw reset is asynchronous and enters only the first stage of its domain's
 # reset synchronizer. Its input delay only gives the pin a clock. The bound is
-# the maximum delay, below one period, and hold is not checked because the pin
-# has no timing relation to the clock.
+# the maximum delay, below one period of the receiving clock, and hold is not
+# checked because the pin has no timing relation to the clock.
 foreach {clock pin synchronizer} {
     cclk cclk_rst_n u_cclk_reset
     fclk fclk_rst_n u_fclk_reset
     rclk rclk_rst_n u_rclk_reset
 } {
     set_input_delay -clock $clock 0 [get_ports $pin]
-    set_max_delay -ignore_clock_latency 900 -from [get_ports $pin] -to [get_cells $synchronizer.stage1*]
+    set_max_delay -ignore_clock_latency [dict get $crossing_bound $clock] -from [get_ports $pin] -to [get_cells $synchronizer.stage1*]
     set_false_path -hold -from [get_ports $pin] -to [get_cells $synchronizer.stage1*]
 }
 
 # CROSSINGS
 # Each crossing is bounded from its launching registers to the first
-# synchronizer stage or the held register that samples it, below both periods.
+# synchronizer stage or the held register that samples it (CROSSING BOUNDS).
 # It is not checked for hold, because the clocks have no phase relation and the
 # synchronizer or the handshake that holds the data makes the capture safe.
 set crossings {}
 proc crossing {clock from to} {
-    set_max_delay -ignore_clock_latency 900 -from $from -to $to
+    set_max_delay -ignore_clock_latency [dict get $::crossing_bound $clock] -from $from -to $to
     set_false_path -hold -from $from -to $to
     lappend ::crossings $clock $from $to    ;# the flow narrows the hold exception to $clock
 }
