@@ -4,6 +4,21 @@
 source [file join [file dirname [info script]] func.sdc]
 unset_case_analysis [get_ports {scan_mode scan_en}]
 
+# INTERFACE HOLD EDGES AT 1.2 GHZ
+# The grade keeps release 1.1's hold edge at the trace writer (egr_ready,
+# 49.3 ps) and no narrower edges at the ring inputs (7.6 ps) and the ingress
+# (9.3 ps at SS). Hold repair works to one margin on every path, so here these
+# inputs take less minimum delay than their budget, by about the edge less
+# that margin, with some ps for routing.
+if {$cclk_period != 1000} {
+    set outside [at_mean_arrival cclk]
+    set_input_delay {*}$outside -min -15 [get_ports egr_ready]
+    set outside [at_mean_arrival fclk]
+    set_input_delay {*}$outside -min 24 [get_ports {ing_valid ing_first ing_data[*]}]
+    set outside [at_mean_arrival rclk]
+    set_input_delay {*}$outside -min -6 [get_ports {ring_in_* ring_node_id[*]}]
+}
+
 # CROSSINGS IN SHIFT
 # On sclk a crossing's two registers share one clock, and shift checks their
 # hold. The hold exception is narrowed to the launching functional clock, so
