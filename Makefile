@@ -8,10 +8,14 @@ PNR_DIR := $(abspath $(BUILD))/pnr
 STAMPS := $(BUILD)/stamps
 ENTRIES ?= 5
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The cclk period in ps, read by the functional constraints; unset for 1 GHz.
+ifdef CCLK_PERIOD
+export CCLK_PERIOD
+endif
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco signoff-grade grade-source grade-cases grade-picture eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -205,8 +209,9 @@ equivalence: $(PNR_DIR)/placed.def
 	$(call equivalence,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -30 $(EQ_DIR)/run.log; exit 1; }
 	@tail -5 $(EQ_DIR)/run.log
 
+SIGNOFF_CONFIG ?= signoff/ftc.toml
 early: $(PNR_DIR)/placed.def
-	signoff run signoff/ftc.toml --early $(PNR_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(STAMPS)
@@ -412,6 +417,58 @@ eco-cases: $(STAMPS)/eco_patch
 	@echo "eco-cases: 3 bad cases failed as they must"
 endif
 
+# RELEASE 2.0: CCLK AT 1.2 GHZ
+# The grade is release 1.1's RTL with a further patch, built by the whole
+# flow in the 1.0 outline with cclk at 833 ps. A third make runs the 1.0
+# rules with its build folders under build/grade and CCLK_PERIOD set, which
+# the functional constraints read.
+GRADE_BUILD := $(abspath $(BUILD))/grade
+GRADE_SOURCE := $(BUILD)/grade/src
+GRADE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('grade_1200/design.json'))['files']))")
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade_1200/rtl.patch grade_1200/tb.patch
+grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_BUILD)/pnr SYNTH_DIR=$(GRADE_BUILD)/synth \
+	STAMPS=$(BUILD)/grade/stamps RTL_FILES="$(GRADE_RTL_FILES)" CCLK_PERIOD=833 \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_1200 SIGNOFF_CONFIG=signoff/ftc_1200.toml ECO_BASE=none $(1)
+
+$(STAMPS)/grade_source: FORCE
+	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(GRADE_PATCHES),)
+
+$(GRADE_SOURCE)/applied: $(STAMPS)/grade_source
+	@rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	@touch $@
+
+grade-source: $(GRADE_SOURCE)/applied
+
+# Any 1.0 target on the grade, as make grade-TARGET (grade-place, grade-final).
+grade-%: grade-source
+	$(call grade_make,$*)
+
+# A PNG of the routed release 2.0 layout for the run records.
+grade-picture: grade-source
+	$(call grade_make,final)
+	@mkdir -p $(abspath $(BUILD))/picture
+	$(call draw,$(GRADE_BUILD)/pnr/final.def,routed_2_0)
+
+# The grade's throughput check must fail on a reader that stalls after
+# every second flit, with its own message; the script exits 0 only then.
+grade-cases: grade-source
+	@mkdir -p $(GRADE_BUILD)/cases
+	@tests/cases/grade_drain_slow.sh $(GRADE_BUILD)/cases/drain_slow > $(GRADE_BUILD)/cases/drain_slow.log 2>&1 \
+		|| { tail -20 $(GRADE_BUILD)/cases/drain_slow.log; exit 1; }
+	@tail -3 $(GRADE_BUILD)/cases/drain_slow.log
+
+# The grade's sign-off and the own checks on its layout and RTL.
+signoff-grade: grade-source
+	@status=0; \
+	$(call grade_make,final) || status=1; \
+	signoff run signoff/ftc_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-cases || status=1; \
+	$(call grade_make,-k own-checks) || status=1; \
+	$(call grade_make,port-windows) || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
 # the project's own checks with the views and their check, and the port
@@ -429,6 +486,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory port-windows || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO, its sign-off, and the own checks on its layout and

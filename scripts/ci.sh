@@ -45,6 +45,12 @@ step "release 1.1 patches apply" make eco-source
 step "release 1.1 function (lock, design, bench, coverage, mutants)" \
     signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 8
 
+# FUNCTION OF RELEASE 2.0
+# The grade's patched copy, with every testbench run at 833 ps.
+step "release 2.0 patches apply" make grade-source
+step "release 2.0 function (lock, design, bench, coverage, mutants)" \
+    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only lock,design,bench,coverage,mutants -j 8
+
 # FLOW THROUGH PLACEMENT
 step "flow through placement, with its checks" make ci-flow
 step "equivalence of the placed netlist with the RTL" make equivalence
