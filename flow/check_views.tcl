@@ -192,10 +192,18 @@ set_propagated_clock [all_clocks]
 # COMPARISON
 # Differences over the tolerance whose cause is known, by mode, corner,
 # interface and check, with the range of model minus routed slack that they
-# may take and the cause. None is known since the models are written with
-# the timing of gate inputs one at a time, as sign-off's timer takes them.
+# may take and the cause. At SS the layout tool's timer, which writes the
+# models, gives a root mux (AO22x2) a faster output slew than sign-off's timer
+# (23 against 30 ps at 3.4 fF in the 1.2 GHz grade), so the capture clock
+# arrives up to 2 ps earlier there and input hold reads up to 3 ps better in
+# the model. The layout tool's own timing of the routed design gives the
+# model's value on each of these.
 set tolerance 2.0
-set known_differences {}
+set root_mux_slew "the two timers' slew at the root mux output"
+set known_differences [dict create \
+    {func ss ingress hold} [list 0.0 3.0 $root_mux_slew] \
+    {shift ss ingress hold} [list 0.0 3.0 $root_mux_slew] \
+    {shift ss scan_in hold} [list 0.0 3.0 $root_mux_slew]]
 
 set routed [dict create]
 set channel [open $routed_slacks]
