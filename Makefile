@@ -15,7 +15,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco signoff-grade grade-source grade-cases grade-picture eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco signoff-grade grade-source grade-cases grade-picture grade-mutant-proofs eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows crossing-slacks mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -302,6 +302,15 @@ port-windows: $(PNR_DIR)/final.def
 	@tclsh scripts/port_windows.tcl $(SIGNOFF_DIR)/timing/func $(PNR_DIR)/reports $(PNR_DIR)/reports/port_windows.txt
 	@cat $(PNR_DIR)/reports/port_windows.txt
 
+# CROSSING SLACKS
+# Each bounded crossing with its bound and worst slack at SS, from the
+# sign-off run's parasitics, for the run records.
+crossing-slacks: $(PNR_DIR)/final.def
+	@test -s $(SIGNOFF_DIR)/parasitics/SS.spef || { echo "crossing-slacks: no sign-off parasitics; run make signoff first"; exit 1; }
+	env SLACK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef PNR_DIR=$(PNR_DIR) $(OPENROAD) -exit -no_init -threads 4 \
+		-log $(PNR_DIR)/logs/crossing_slacks.log flow/crossing_slacks.tcl > /dev/null
+	@cat $(PNR_DIR)/reports/crossing_slacks.txt
+
 # MUTANT PROOFS
 # Formal proofs that four mutants which survive the testbench change nothing
 # where the ports are defined, each with a bad case that must fail. They take
@@ -425,17 +434,18 @@ endif
 GRADE_BUILD := $(abspath $(BUILD))/grade
 GRADE_SOURCE := $(BUILD)/grade/src
 GRADE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('grade_1200/design.json'))['files']))")
-GRADE_PATCHES := eco/rtl.patch eco/tb.patch grade_1200/rtl.patch grade_1200/tb.patch
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/mutant_proofs.patch grade_1200/rtl.patch grade_1200/tb.patch
 grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_BUILD)/pnr SYNTH_DIR=$(GRADE_BUILD)/synth \
 	STAMPS=$(BUILD)/grade/stamps RTL_FILES="$(GRADE_RTL_FILES)" CCLK_PERIOD=833 \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_1200 SIGNOFF_CONFIG=signoff/ftc_1200.toml ECO_BASE=none $(1)
 
 $(STAMPS)/grade_source: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(GRADE_PATCHES),)
+	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(wildcard tests/cases/mutants/*) $(GRADE_PATCHES),)
 
 $(GRADE_SOURCE)/applied: $(STAMPS)/grade_source
-	@rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	@rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)/tests/cases
 	cp -r rtl tb $(GRADE_SOURCE)/
+	cp -r tests/cases/mutants $(GRADE_SOURCE)/tests/cases/
 	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
 	@touch $@
 
@@ -444,6 +454,11 @@ grade-source: $(GRADE_SOURCE)/applied
 # Any 1.0 target on the grade, as make grade-TARGET (grade-place, grade-final).
 grade-%: grade-source
 	$(call grade_make,$*)
+
+# The mutant proofs of release 1.1 on the grade's RTL, whose mutant check
+# leaves the same edits.
+grade-mutant-proofs: grade-source
+	$(GRADE_SOURCE)/tests/cases/mutants/run.sh $(GRADE_BUILD)/mutant_proofs
 
 # A PNG of the routed release 2.0 layout for the run records.
 grade-picture: grade-source
@@ -467,6 +482,7 @@ signoff-grade: grade-source
 	$(MAKE) --no-print-directory grade-cases || status=1; \
 	$(call grade_make,-k own-checks) || status=1; \
 	$(call grade_make,port-windows) || status=1; \
+	$(call grade_make,crossing-slacks) || status=1; \
 	exit $$status
 
 # SIGN-OFF
