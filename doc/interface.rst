@@ -6,9 +6,10 @@ beats on ``fclk`` and writes a compressed trace of them as byte-aligned
 512-bit words on ``cclk``. This document gives everything that is seen at the
 ports and in the registers, and is written so that a testbench and a
 reference model can be built from it alone. The plan (``doc/plan.rst``)
-gives the implementation. It describes release 1.1. Release 1.0 differs
-only in its reset recovery, and the section Release 1.0 at the end lists
-what it does otherwise.
+gives the implementation. It describes release 1.1. Release 2.0 is the
+same function with ``cclk`` at 1.2 GHz, and release 1.0 differs only in its
+reset recovery. The sections Release 2.0 and Release 1.0 at the end list
+what each does otherwise.
 
 Ports
 -----
@@ -25,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.2 GHz in release 2.0)
    * - ``fclk``
      - in
      - 1
@@ -657,6 +658,55 @@ The bound after a ``cclk`` reset follows from the synchronizer depths:
 
 The sum is 4 ``rclk`` cycles and about 13 ns, so 8 ``rclk`` cycles leaves
 more than 2 ``rclk`` cycles of margin, and 18 covers the software transfer.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``cclk`` at 1.2 GHz (833 ps) and keeps the function, the
+ports and the register map of release 1.1. ``fclk`` stays at 1.0 GHz +/-
+300 ppm and ``rclk`` and ``sclk`` at 100 MHz. The port budgets are the same
+in picoseconds, because the neighbours' wires and registers do not speed up
+with the core. Every rule above that counts ``cclk`` cycles counts them at
+833 ps.
+
+The link still brings one flit every four ``fclk`` cycles, which is
+4 x 999.7 / 833 = 4.80 ``cclk`` cycles. At link rate with ``egr_ready`` high
+the core therefore waits between flits, and no flit is refused. While flits
+wait in the buffer the core still takes one every four ``cclk`` cycles, so a
+backlog left by back-pressure from the trace writer drains by one flit in
+every five that arrive, and 15 waiting flits drain in 75 flit times
+(0.3 us) with the link at full rate. In release 1.1
+such a backlog drains only in the link's gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 1.1
+   * - ``cclk``
+     - 1.2 GHz, 833 ps
+     - 1.0 GHz, 1000 ps
+   * - flits at link rate
+     - one per 4.80 ``cclk`` cycles, the core waits
+     - one per 4.00 ``cclk`` cycles, the core is busy
+   * - a backlog of waiting flits
+     - drains at full link rate
+     - drains only in the link's gaps
+   * - last word of a record after the first buffer read
+     - at most 15 cycles, 12.5 ns
+     - at most 15 cycles, 15 ns
+   * - ``cclk_rst_n`` minimum length
+     - 40 cycles, 33.3 ns
+     - 40 cycles, 40 ns
+   * - ``egr_ready`` taken after a ``cclk`` reset
+     - from the fourth ``cclk`` edge, within 3.3 ns
+     - from the fourth ``cclk`` edge, within 4 ns
+
+The recovery bounds keep their counts in ``fclk`` and ``rclk`` cycles. Of
+the derivation of the bound after a ``cclk`` reset (section Recovery) only
+the 9 ``cclk`` cycles change, from 9 ns to 7.5 ns, so the worst case falls
+from about 53 ns to about 51.5 ns against the same 8 ``rclk`` cycles.
 
 Release 1.0
 -----------
