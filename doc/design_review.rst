@@ -8,7 +8,10 @@ case, the fix that the plan and the design now carry, and the test or run
 that covers it. A second review of the plan added cases S1 to S6. S4 and S5
 are weaknesses of the specified reset behaviour that release 1.0 keeps and
 lists as open. Release 1.1 removes them by a functional ECO, whose plan was
-reviewed once more in the same way and gave cases E1 to E4.
+reviewed once more in the same way and gave cases E1 to E4. The plan of
+release 2.0, the grade with ``cclk`` at 1.2 GHz, was reviewed in the same
+way and gave cases G1 to G5. G6 is a fault of the testbench that its runs
+at the new clock ratio showed.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +229,74 @@ reviewed once more in the same way and gave cases E1 to E4.
        rate with a software command in flight; the beat 0 sent at the
        18-cycle bound is traced, and the first record has the loss bit and
        a drop mark of at least the refused count)
+   * - G1
+     - The workload set both clocks to 1.0 ns. With only ``cclk`` at
+       0.833 ns the link still brings a flit every 4 ns, so the core waits
+       and counts 4.8 cycles a flit, and the testbench's check of 4.0 and
+       the throughput goal both fail. Running ``fclk`` at 0.833 ns as well
+       breaks the power check, which allows no clock faster than its
+       constraint.
+     - high
+     - The grade's limits hold the link rate in core cycles (at most 4.81,
+       no flit refused) and the core's own rate while a backlog drains
+       (``drain_cycles_per_flit``, at most 4.0). The grade's testbench
+       patch changes only the workload's ``cclk`` and its throughput check.
+     - bench ``test=workload`` at 0.833 ns (4.801 and 4.000 cycles per
+       flit, sign-off goals, run ``r16``), and the bad case
+       ``grade_drain_slow`` (4.492, fails)
+   * - G2
+     - The 900 ps crossing bound exceeds the 833 ps ``cclk`` period. The
+       reader in hold steps ``rd_gray`` 1,666 ps apart, so a bit late by
+       900 ps meets the next step, and ``fclk`` edges at 880 and 1,879.7 ps
+       see no step and then two. The one-count rule and the
+       ``read_pointer_step`` assertion break, and neither sign-off nor a
+       zero-delay simulation shows it.
+     - high
+     - The bounds are keyed on the ``cclk`` period in the functional
+       constraints: 600 ps on crossings launched on ``cclk`` (below
+       2 x 833 - 999.7 = 666 ps) and 750 ps on the rest (below 833 ps).
+     - sign-off of run ``r16`` and its crossing slacks, the least 249.7 ps
+       on a 600 ps bound
+   * - G3
+     - At 833 ps ``egr_ready`` has about -28 ps and the egress outputs
+       +15 ps of setup, so the trace writer's window goes from
+       [-49.3, +24.3] ps to an empty one. ``egr_ready`` drives the egress
+       clock gates that also clock the output registers, so useful skew
+       there trades one side for the other.
+     - high
+     - The grade keeps a writer window of at least [-20, +20] ps at SS, TT
+       and FF, with release 1.1's hold edges. The egress next state is
+       formed for both values of ``egr_ready``, and the flow repairs the
+       interface inputs' hold to their release 1.1 edges.
+     - port windows of run ``r16``: -73.4 to +29.1 ps at the trace writer
+   * - G4
+     - The flow repairs setup only after the clock trees, so the 1.0 netlist
+       placed at +3.4 ps and signed off at +107.3 ps. A placement gate at
+       833 ps would fail by about 120 ps before any fix acted, and a
+       fallback to release 1.1's netlist could not hold the counter fix.
+     - medium
+     - The grade is judged after the post-tree repair with propagated
+       clocks. The fallback synthesizes the grade's RTL at 1.0 GHz.
+     - run ``r15``: release 1.1's RTL placed at -128.0 ps and reached
+       +20.5 ps after the post-tree repair; run ``r16``: +9.3 ps there,
+       +34.6 ps at sign-off
+   * - G5
+     - Useful skew sized from ``func`` (80 - 25.4 = 54.6 ps of room on
+       ``cclk``) would take ``shift`` skew, where the three trees are one
+       domain at 52.1 ps, to about 107 ps, and adds scan-path hold at FF.
+     - medium
+     - Useful skew stays inside the skew target in both modes, and its hold
+       buffers count in the 8% budget. The grade uses none.
+     - targets check of run ``r16``: skew at most 20.0 ps in ``func`` and
+       36.4 ps in ``shift``, hold buffers 3.30% by cause
+   * - G6
+     - At 0.833 ns the ``reset_all`` run scheduled the ring reset's fall
+       40 ``cclk`` cycles minus a lead of up to 36 ns after the core
+       reset's fall, which is before the case began once 40 cycles last
+       33.3 ns, and the simulator stopped. The case assumed ``cclk`` at
+       1.0 ns.
+     - low
+     - The grade's testbench patch lets the ring reset fall first when the
+       lead is longer than the core reset, and keeps the lead to the core
+       reset's rise. At 1.0 ns the run is unchanged.
+     - bench ``test=reset_all`` at 0.833 and 1.0 ns (run ``r16``)

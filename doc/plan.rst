@@ -513,6 +513,147 @@ Hold is repaired at FF from the flow SDC, which leaves ``scan_en`` and
 ``scan_mode`` free, with a named list of hold buffer cells. The budget for
 hold buffers is 8% of the standard-cell area.
 
+Speed grade at 1.2 GHz
+----------------------
+
+Release 2.0 runs ``cclk`` at 833 ps and keeps release 1.1's function, ports,
+outline, pins, macros and power grid. Its RTL is release 1.1's with the
+patch ``grade_1200/rtl.patch``, and it is built by the whole flow, not as an
+ECO. The stage scripts are those of release 1.0. The functional constraints
+read the ``cclk`` period from ``CCLK_PERIOD`` (1000 ps when it is unset), and
+release 1.0 and 1.1 rebuild to their checksums with them.
+
+Clocking
+~~~~~~~~
+
+``fclk`` stays at 999.7 ps and ``rclk`` and ``sclk`` at 10 ns. The trees,
+their roots and the ``sclk`` legs are built as for release 1.0. A ``cclk``
+path loses 166.7 ps of its setup slack against release 1.1, while ``fclk``,
+``rclk`` and ``sclk`` paths and every hold check keep their budgets. The
+port budgets stay in picoseconds.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+A Gray pointer or toggle may move by one count between two samples of the
+receiving clock. The bound on a crossing must therefore stay below the
+shortest time between two steps of its source as the receiving clock sees
+them (design review G2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launched on
+     - Fastest step seen by the receiver
+     - Bound at 1.0 GHz
+     - Bound at 1.2 GHz
+   * - ``cclk``
+     - two ``cclk`` steps while one ``fclk`` period passes,
+       2 x 833 - 999.7 = 666 ps
+     - 900 ps
+     - 600 ps
+   * - ``fclk``, ``rclk``
+     - one ``cclk`` period, 833 ps
+     - 900 ps
+     - 750 ps
+
+A reset pin takes the bound of its own clock. The bounds stand in the
+functional constraints, keyed on the ``cclk`` period, and a period without
+bounds stops the read.
+
+Long paths
+~~~~~~~~~~
+
+We timed the release 1.1 layout at 833 ps before any change
+(``runs/r15_grade_release_1_1_rtl.rst``). The paths below failed, and
+logic depth was their cause. The patch shortens them without moving any
+value at the ports by a cycle, and without new registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1 layout at 833 ps
+     - Fix
+     - Grade
+   * - counter carry into the snapshot and the high part
+       (``count_carry`` to ``snap_drop``)
+     - -59.8 ps, 21 gates
+     - 8-bit low part, 40-bit high part incremented byte by byte from the
+       registered carry
+     - +41.3 ps
+   * - type decode behind the settings select (``held_index`` to
+       ``lane_type``)
+     - -47.9 ps
+     - types decoded with the active and the pending settings, ``take``
+       only selects
+     - +70.7 ps
+   * - word thresholds behind the lane popcount and adder
+       (``pk_lane_valid`` to ``compact_words``)
+     - -44.8 ps
+     - thresholds compared with the fill for each one-hot count of valid
+       lanes and misses
+     - over +80 ps
+   * - ``egr_ready`` to the egress clock gates
+     - -27.9 ps
+     - next state and gate enables formed for both values of
+       ``egr_ready``
+     - +34.6 ps
+
+The shallower families (the dictionary's resolve paths into ``pk_tag`` at
+-35.7 ps, ``pk_tag`` into the packer's data at -22.7 ps) were left to
+synthesis at 833 ps and the flow's repair, and end at +64.7 ps and over
++80 ps. Synthesis at 833 ps gives 50,353 cells and a starting utilization
+of 52.96%, inside the 52.5 to 53.5% band, so the fallback to synthesis at
+1.0 GHz was not needed. The post-tree repair reached +9.3 ps with
+propagated clocks, and sign-off reads +34.6 ps after routing
+(``runs/r16_grade_signoff.rst``).
+
+Trace writer budget
+~~~~~~~~~~~~~~~~~~~
+
+``egr_ready`` arrives 450 ps after the writer's clock edge and goes through
+the FIFO's next state to the four entry gates and the control gate. The
+entry gates hang near the root of the ``cclk`` tree, so they take their
+clock well before the registers' mean, and a gate needs about 44 ps of
+setup at SS. In release 1.1 this path had +137.7 ps at 1000 ps, about
+-29 ps at 833 ps. With the next state formed for both values of
+``egr_ready`` the port reaches the gates through five cells, where the first
+layout at 833 ps had seven. The egress outputs leave registers behind the
+same gates with 450 ps of output delay.
+
+The grade keeps a writer window of at least [-20, +20] ps at SS, TT and FF,
+with release 1.1's hold edges of 49.3 ps on ``egr_ready`` and 24.3 ps on the
+outputs (design review G3). No useful skew is used, because it would move
+the gates' clock and trade ``egr_ready`` against the outputs. Hold repair
+works to one 10 ps margin, so in the flow's constraints, and only at
+1.2 GHz, ``egr_ready`` takes -15 ps of minimum input delay instead of 30 ps.
+The ring inputs (-6 instead of 0 ps) and the ingress bus (24 instead of
+30 ps) are treated the same way to keep their edges no narrower than
+release 1.1's. Sign-off keeps the budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Release 1.1
+     - Grade
+   * - ``egr_ready`` setup, SS
+     - 137.7 ps
+     - 30.5 ps
+   * - ``egr_ready`` hold, FF
+     - 49.3 ps
+     - 73.4 ps
+   * - egress outputs setup, SS
+     - 183.7 ps
+     - 92.0 ps
+   * - egress outputs hold, FF
+     - 24.3 ps
+     - 29.1 ps
+   * - trace writer window
+     - -49.3 to +24.3 ps
+     - -73.4 to +29.1 ps
+
 Scan
 ----
 
