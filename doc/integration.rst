@@ -228,3 +228,86 @@ What the chip sees differently, from run ``r12``:
 Software needs no restore sequence after a core reset any longer
 (``doc/interface.rst``, Automatic apply). The trace reader must take a
 record with the loss bit as the start of a new stretch of the trace.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``cclk`` at 1.2 GHz (833 ps). It is built again from its
+RTL in the same outline, with the pins, pin order, macro places and supply
+straps of release 1.1, so the chip's floorplan and grid serve it unchanged.
+``make grade-views`` writes its views in the same form under
+``build/grade/pnr``, and ``make grade-check-views`` holds them to its routed
+design. The chip's ``cclk`` must be defined at 833 ps, and the block's
+``func`` constraints give that period when ``CCLK_PERIOD`` is 833. The
+figures below are the sign-off timer's from run ``r16``.
+
+Mean register arrival from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``cclk``
+     - 241.0 ps
+     - 179.5 ps
+     - 145.9 ps
+   * - ``fclk``
+     - 239.1 ps
+     - 178.5 ps
+     - 144.6 ps
+   * - ``rclk``
+     - 231.6 ps
+     - 171.5 ps
+     - 137.3 ps
+   * - ``sclk``, in ``shift``
+     - 271.7 ps
+     - 203.0 ps
+     - 165.0 ps
+
+At SS the latest register sees ``cclk`` 252.5 ps and ``sclk`` 283.9 ps after
+its pin, and the skew within a domain is at most 20.0 ps in ``func`` and
+36.4 ps in ``shift`` (own check ``check-targets``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Least setup slack
+     - Least hold slack
+     - Window of the neighbour's clock
+   * - ingress bus (in)
+     - 232.0 ps (SS)
+     - 16.1 ps (FF)
+     - -16.1 to +232.0 ps
+   * - ``egr_ready`` (in)
+     - 30.5 ps (SS)
+     - 73.4 ps (FF)
+     - -73.4 to +30.5 ps
+   * - egress outputs
+     - 92.0 ps (SS)
+     - 29.1 ps (FF)
+     - -92.0 to +29.1 ps
+   * - ring inputs
+     - 4,912.6 ps (SS)
+     - 9.9 ps (FF)
+     - -9.9 to +4,912.6 ps
+   * - ring outputs
+     - 5,717.2 ps (SS)
+     - 51.0 ps (FF)
+     - -5,717.2 to +51.0 ps
+
+The combined windows are -16.1 to +232.0 ps for the front end, -73.4 to
++29.1 ps for the trace writer and -9.9 to +51.0 ps for the ring
+neighbours. The trace writer's late edge is now set by two checks about
+30 ps from it, the egress outputs' hold at FF and the setup of
+``egr_ready`` at SS, which fell with the shorter period. The ring's early
+edge is still below the 10 ps hold uncertainty, and the risk above stands.
+
+The block's static drop is 1.79% per rail (12.5 mV) at the workload's
+93.4 mW, 5.7 mW more than release 1.1, most of it in the macros' clock pins,
+which now see ``cclk`` 20% more often. The chip's grid down to the straps
+has 1.21% of the 3% limit left. The chains hold 632 or 633 flops, and two
+change tree once through a lockup latch, as in release 1.0.
