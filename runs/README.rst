@@ -133,9 +133,33 @@ RTL rest on the working copy of that time and say so.
      - 59,182
      - 8,482
 
+   * - ``r15_grade_release_1_1_rtl``
+     - ``7bf9a74``, checkout
+     - release 1.1's RTL at 833 ps through the whole flow, sign-off timing
+     - 25.8
+     - 0.0
+     - 2.5
+     - 0
+     -
+     -
+     -
+
+   * - ``r16_grade_signoff``
+     - ``c2ac793``, checkout
+     - release 2.0 at 833 ps, its sign-off and own checks
+     - 34.6
+     - 0.0
+     - 7.7
+     - 0
+     - 0
+     - 60,292
+     - 8,566
+
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs`` and ``r14_mutant_proofs_1_1`` the proofs for four of
 them on the 1.0 and the 1.1 RTL; none is a flow run.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
-``r11`` and ``r13`` repeated, under ``ftc``, and those of ``r12``, which
-``r13`` repeated, under ``ftc_eco1``.
+``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
+``r13`` repeated, under ``ftc_eco1``, and those of ``r16`` under
+``ftc_1200``. In ``r15`` the setup and hold figures are those of the
+sign-off's timing checks alone, at 833 ps.

@@ -13,6 +13,21 @@ ftc,setup_slack_ns,0.107281
 ftc,synth_cells,50246
 ftc,timed_endpoints,43123
 ftc,wire_length_um,475137
+ftc_1200,bench_cycles_per_flit,4.801
+ftc_1200,bench_drain_cycles_per_flit,4
+ftc_1200,cell_area_um2,8565.52
+ftc_1200,core_area_um2,18165.7
+ftc_1200,die_area_um2,19424.2
+ftc_1200,excepted_endpoints,240
+ftc_1200,exceptions,26
+ftc_1200,hold_slack_ns,0.007684
+ftc_1200,max_delays_ns,2.25
+ftc_1200,period_ns,0.833
+ftc_1200,power_mw,93.3627
+ftc_1200,setup_slack_ns,0.034571
+ftc_1200,synth_cells,50353
+ftc_1200,timed_endpoints,43167
+ftc_1200,wire_length_um,455119
 ftc_eco1,bench_cycles_per_flit,3.999
 ftc_eco1,cell_area_um2,8481.52
 ftc_eco1,core_area_um2,18165.7
