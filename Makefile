@@ -15,7 +15,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco signoff-grade grade-source grade-cases grade-picture grade-mutant-proofs eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows crossing-slacks mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco signoff-grade grade-source grade-cases grade-picture grade-mutant-proofs eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows crossing-slacks clock-slews clock-slews-cases mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -302,6 +302,26 @@ port-windows: $(PNR_DIR)/final.def
 	@tclsh scripts/port_windows.tcl $(SIGNOFF_DIR)/timing/func $(PNR_DIR)/reports $(PNR_DIR)/reports/port_windows.txt
 	@cat $(PNR_DIR)/reports/port_windows.txt
 
+# CLOCK SLEWS
+# The slew at every clock pin in each mode and corner, held to the sign-off's
+# limit for ASAP7 clock pins, which it checks at TT only; the tree's buffer
+# inputs are reported beside them. The bad case weakens one clock buffer.
+clock_slews = env SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef PNR_DIR=$(PNR_DIR) $(3) \
+	$(OPENROAD) -exit -no_init -threads 4 -log $(PNR_DIR)/logs/clock_slews_$(1)_$(2)$(4).log flow/clock_slews.tcl > /dev/null
+
+clock-slews: $(PNR_DIR)/final.def
+	@test -s $(SIGNOFF_DIR)/parasitics/SS.spef || { echo "clock-slews: no sign-off parasitics; run make signoff first"; exit 1; }
+	@status=0; for mode in func shift; do pids=""; \
+		for corner in ss tt ff; do $(call clock_slews,$$mode,$$corner,,) & pids="$$pids $$!"; done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	cat $(foreach mode,func shift,$(foreach corner,ss tt ff,$(PNR_DIR)/reports/clock_slews_$(mode)_$(corner).txt)) 2> /dev/null; \
+	if [ $$status -ne 0 ]; then grep -h '^ERROR' $(PNR_DIR)/logs/clock_slews_*.log; exit 1; fi
+
+clock-slews-cases: $(PNR_DIR)/final.def
+	@$(call expect_failure,$(call clock_slews,func,ss,CHECK_CASE=tests/cases/clock_gate_weakened.tcl,_case),$(PNR_DIR)/logs/clock_slews_func_ss_case.log,clock pins over 60.0 ps)
+	@echo "clock-slews: the bad case failed as it must"
+
 # CROSSING SLACKS
 # Each bounded crossing with its bound and worst slack at SS, from the
 # sign-off run's parasitics, for the run records.
@@ -483,6 +503,8 @@ signoff-grade: grade-source
 	$(call grade_make,-k own-checks) || status=1; \
 	$(call grade_make,port-windows) || status=1; \
 	$(call grade_make,crossing-slacks) || status=1; \
+	$(call grade_make,clock-slews-cases) || status=1; \
+	$(call grade_make,clock-slews) || status=1; \
 	exit $$status
 
 # SIGN-OFF

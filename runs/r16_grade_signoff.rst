@@ -56,6 +56,16 @@ Own checks
 - Four-state reset of the RTL and the routed netlist: pass.
 - Targets: pass, and their 6 bad cases fail.
 - Drain bad case: ``FIGURE drain_cycles_per_flit 4.492``, fails as it must.
+- Clock slews (``make grade-clock-slews``, added after the first sign-off,
+  on its parasitics): every clock pin of a register, gate, latch or macro
+  within the sign-off's 60 ps in each mode and corner, the worst 51.4 ps at
+  SS, 42.2 ps at TT and 39.0 ps at FF. Five inputs of the tree's own
+  buffers read up to 63.5 ps at SS, where one BUFx12f drives eleven buffers
+  across 90 um; no limit applies to them, and sign-off's electrical check
+  passed. The bad case, a clock buffer made a BUFx2, fails with 8 clock
+  pins over 60 ps. The same script on release 1.0 gives 44.8 ps at SS on
+  clock pins, and on release 1.1 72.6 ps at SS on the ring status gate's
+  flops (5 pins over 60 ps), which 1.1's sign-off, at TT, read as 50.2 ps.
 - Views: the first check failed at SS hold on three interfaces, by up to
   2.7 ps against the 2 ps tolerance (ingress in ``func`` and ``shift``,
   ``scan_in`` in ``shift``). The layout tool's own timing of the routed
