@@ -155,12 +155,23 @@ RTL rest on the working copy of that time and say so.
      - 60,292
      - 8,566
 
+   * - ``r18_release_2_0``
+     - ``7f87aeb``, fresh clone
+     - release run: ``make signoff`` with the release bars for 1.0, 1.1 and 2.0
+     - 34.6
+     - 0.0
+     - 7.7
+     - 0
+     - 0
+     - 60,292
+     - 8,566
+
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1`` and
 ``r17_mutant_proofs_2_0`` the proofs for four of them on the 1.0, 1.1 and
 2.0 RTL; none is a flow run.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
 ``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
-``r13`` repeated, under ``ftc_eco1``, and those of ``r16`` under
-``ftc_1200``. In ``r15`` the setup and hold figures are those of the
+``r13`` repeated, under ``ftc_eco1``, and those of ``r16``, which ``r18``
+repeated, under ``ftc_1200``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
