@@ -88,7 +88,7 @@ Every built file had the sums of the checkout's builds:
      - ``74ef305d...``
 
 Release 1.0 and 1.1 therefore still rebuild to their checksums with the
-shared constraints and stage scripts, and the grade's sign-off figures are
+common constraints and stage scripts, and the grade's sign-off figures are
 those of ``r16``. Nothing failed to repeat.
 
 A first release run from commit ``cdb037e`` was stopped after 25 minutes,
