@@ -5,6 +5,7 @@ set sdc $::env(SYNTH_SDC)
 set rtl $::env(RTL_FILES)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library $platform/lib/NLDM
+set macro [expr {[info exists ::env(BUFFER_MACRO)] ? $::env(BUFFER_MACRO) : "fakeregfile_64x64"}]
 file mkdir $out/reports
 
 set_thread_count $::env(THREADS)
@@ -18,12 +19,12 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [glob $library/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
     }
 }
-read_liberty $library/fakeregfile_64x64.lib
+read_liberty $library/$macro.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/$macro.lef
 
 # DFFHQx4 has no scan twin, so every register maps to DFFHQN, which the flow
 # swaps for SDFH after the floorplan. Scan cells, latches and clock gates are

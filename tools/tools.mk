@@ -22,7 +22,7 @@ layout = env -u PNR_DEADLINE -u PNR_CHECKPOINT PNR_DIR=$(PNR_DIR) NETLIST=$(SYNT
 # $(1): folder of the job
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
-	$(ASAP7_LIB)/fakeregfile_64x64.lib
+	$(ASAP7_LIB)/$(BUFFER_MACRO).lib
 equivalence_netlist = env PNR_DIR=$(PNR_DIR) EQ_NETLIST=$$(realpath $(1))/in/net.v \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(1)/netlist.log tools/eqcheck_netlist.tcl > /dev/null
 equivalence = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh $(1) $(ENTRIES) $(THREADS) $(EQ_LIBS)
@@ -36,9 +36,9 @@ ASAP7_VTS := R L SL
 merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --out $(2) --top ftc \
 	--tech $(ASAP7_DIR)/KLayout/asap7.lyt --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(ASAP7_VTS),--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	--lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef \
+	--lef $(ASAP7_DIR)/lef/$(BUFFER_MACRO).lef \
 	$(foreach vt,$(ASAP7_VTS),--gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	--allow-empty 'fakeregfile_64x64'
+	--allow-empty '$(BUFFER_MACRO)'
 
 SCAN_SIM_SEED ?= 1
 SCAN_SIM_SECONDS ?= 600
@@ -54,7 +54,7 @@ scan_shift_sim = ( \
 	mkdir -p $(3) && rm -f $(3)/sim.log $(3)/scan_chains.svh $(3)/files.f \
 	&& tclsh scripts/scan_chains.tcl $(2) $(3)/scan_chains.svh \
 	&& tclsh scripts/cell_models.tcl $(3)/cells.v \
-	&& printf '%s\n' $(3)/cells.v $(abspath models/fakeregfile_64x64.sv) $(abspath $(1)) \
+	&& printf '%s\n' $(3)/cells.v $(abspath models/$(BUFFER_MACRO).sv) $(abspath $(1)) \
 		$(abspath tb/scan_shift_tb.sv) > $(3)/files.f || exit 1; \
 	status=0; \
 	timeout $(SCAN_SIM_SECONDS) $(POPPY) sim -nospecify --threads 1 --repeat \
