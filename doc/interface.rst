@@ -7,9 +7,10 @@ beats on ``fclk`` and writes a compressed trace of them as byte-aligned
 ports and in the registers, and is written so that a testbench and a
 reference model can be built from it alone. The plan (``doc/plan.rst``)
 gives the implementation. It describes release 1.1. Release 2.0 is the
-same function with ``cclk`` at 1.2 GHz, and release 1.0 differs only in its
-reset recovery. The sections Release 2.0 and Release 1.0 at the end list
-what each does otherwise.
+same function with ``cclk`` at 1.2 GHz, release 3.0 is release 2.0 with a
+32-flit buffer, and release 1.0 differs only in its reset recovery. The
+sections Release 3.0, Release 2.0 and Release 1.0 at the end list what each
+does otherwise.
 
 Ports
 -----
@@ -658,6 +659,122 @@ The bound after a ``cclk`` reset follows from the synchronizer depths:
 
 The sum is 4 ``rclk`` cycles and about 13 ns, so 8 ``rclk`` cycles leaves
 more than 2 ``rclk`` cycles of margin, and 18 covers the software transfer.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 with a buffer of 32 flits in eight 128x64 macros.
+The function, the ports, the register map, the clocks and the port budgets
+are those of release 2.0. The writer accepts a flit while fewer than 31
+flits wait that the core has not started to read, so 31 flits wait and one
+may be in the core's read.
+
+At link rate the front end brings one flit every four ``fclk`` cycles
+(4.0 ns), so the 32 flits cover a stall of the trace writer of about 128 ns,
+where the 16 flits of release 2.0 cover about 64 ns.
+
+Depth
+~~~~~
+
+With ``egr_ready`` low from reset and then all-literal flits at full link
+rate, exactly 34 flits are accepted and the 35th is refused. The first
+record (4 words) fills the egress storage, the pipeline from the buffer read
+to egress holds the whole of the second flit, the read has started the
+third, and 31 wait in the buffer.
+
+Re-alignment after resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write and read pointers count flits modulo 64 (32 in release 2.0). A side
+that re-aligns after a reset steps its pointer one count at most every second
+cycle, the shorter way round, as the plan describes under Buffer handshake
+and resets. After a reset alone the side in reset steps over the flits that
+waited, at most 31, and starts during its reset. When the front end is reset
+while the reader still holds after a core reset, the writer clears its
+pointer and the reader keeps its own, so the writer has up to 32 steps to
+make once its reset has ended (for example from 0 to 32 when the buffer was
+empty at 32).
+
+An ``fclk`` reset and a ``cclk`` reset overlap when either pin falls before
+the block is back in service after the other, by the bounds for that reset
+alone. For overlapping resets the Recovery table's 64 ``fclk`` cycles after
+both ``fclk_rst_n`` and ``cclk_rst_n`` are high become 96, in the
+``fclk_rst_n`` row and in the ``cclk_rst_n`` row. Every other bound of the
+table holds as written.
+
+The 96 cycles follow from the overlap, counted from the later rise of the
+two pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - the writer leaves reset (three-stage synchronizer and phase), and its
+       clear ends
+     - 4 ``fclk`` cycles
+   * - 32 steps, one every second cycle
+     - 64 ``fclk`` cycles
+   * - the writer sees the pointers equal and leaves its hold
+     - 2 ``fclk`` cycles
+   * - the reader sees the last step (two-stage synchronizer and phase) and
+       leaves its hold
+     - 4 ``cclk`` cycles
+   * - the writer sees the hold end (two-stage synchronizer and phase) and
+       the capture register takes the beat
+     - 4 ``fclk`` cycles
+
+The sum is about 77 ``fclk`` cycles, so 96 leaves 19 cycles of margin. The
+reader's wait for the automatic apply runs meanwhile and keeps its own bound
+of 8 ``rclk`` cycles.
+
+An ``fclk`` reset alone keeps its bound of 64 cycles. Counted from the fall
+of the pin, the writer enters reset and raises its hold (5 cycles), the
+reader answers with its halted flag (4 ``cclk`` cycles), the writer sees it
+(3 cycles), makes 31 steps (62 cycles), leaves its hold (2 cycles) and takes
+the next beat (1 cycle). That is about 76 cycles after the fall, or 36 after
+the rise of a reset of the minimum length, 28 cycles inside the bound. A
+``cclk`` reset alone makes the reader's 31 steps the same way in about 64 ns
+from the fall. They end about 31 ns after the rise of a reset of the minimum
+length, well inside its bound of 8 ``rclk`` cycles, which does not change.
+
+The minimum reset lengths stay at 40 cycles of ``fclk`` and ``cclk``. They
+still cover the synchronizer and the clear, 4 cycles, ten times over. They no
+longer cover the re-alignment of a reset alone, but a side holds after its
+reset has ended until its steps are done, so a pulse shorter than the
+re-alignment is safe, and the recovery bounds count from the rise. Keeping
+the lengths leaves the chip's reset sequence as it is for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 2.0
+   * - buffer
+     - 32 flits in eight 128x64 macros
+     - 16 flits in eight 64x64 macros
+   * - flits that wait before a flit is dropped
+     - 31
+     - 15
+   * - stall covered at link rate
+     - about 128 ns
+     - about 64 ns
+   * - flits accepted with ``egr_ready`` low from reset before the first
+       refused one
+     - 34
+     - 18
+   * - a full backlog drained at full link rate
+     - 31 flits in 155 flit times (0.62 us)
+     - 15 flits in 75 flit times (0.3 us)
+   * - beat 0 accepted after overlapping ``fclk`` and ``cclk`` resets
+     - 96 ``fclk`` cycles after both pins are high
+     - 64 ``fclk`` cycles after both pins are high
+   * - re-alignment after an ``fclk`` reset of the minimum length
+     - up to about 36 ``fclk`` cycles after the rise
+     - mostly within the reset
+
+Everything that the table does not list is as in release 2.0.
 
 Release 2.0
 -----------
