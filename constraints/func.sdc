@@ -23,9 +23,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The buffer macro has a typical view only, so it carries 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The buffer macro has a typical view only, so it carries 10% each way. The
+# 32-flit derivative sets BUFFER_MACRO to its 128-word macro.
+set buffer_macro [expr {[info exists ::env(BUFFER_MACRO)] ? $::env(BUFFER_MACRO) : "fakeregfile_64x64"}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$buffer_macro]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$buffer_macro]
 
 # INGRESS ON FCLK
 set outside [at_mean_arrival fclk]

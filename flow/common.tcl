@@ -229,7 +229,8 @@ proc macro_row {} {
     # The macros' obstructions on M1 to M3 cover their whole outline, so pairs
     # that stand back to back keep a space of their own. Snapping alone left
     # 10 nm between them, under the metal spacing rule.
-    set pair_pitch [snap_up [expr {2 * $width + $gap + $::flow(macro_back_space)}] $site]
+    set pair_grid [expr {$::flow(macro_pair_grid) > 0 ? $::flow(macro_pair_grid) : $site}]
+    set pair_pitch [snap_up [expr {2 * $width + $gap + $::flow(macro_back_space)}] $pair_grid]
 
     set ingress_area 0.0
     foreach inst [$block getInsts] {

@@ -34,8 +34,12 @@ proc trim {inst measure target} {
 # sclk is left out here. Its legs to the root muxes are built by hand once the
 # three trees share one insertion delay, so that they stay balanced in shift.
 set_cts_config -skip_nets [get_nets sclk]
+set spacing {}
+if {$flow(tree_buffer_distance) > 0} {
+    set spacing [list -distance_between_buffers $flow(tree_buffer_distance)]
+}
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
-    -max_skew $flow(tree_max_skew) -no_inverters
+    -max_skew $flow(tree_max_skew) -no_inverters {*}$spacing
 read_constraints_with_tree
 estimate_parasitics -placement
 

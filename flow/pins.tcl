@@ -90,21 +90,24 @@ lappend south {*}[spread $egress_pins $egress_from $egress_to]
 
 # NORTH EDGE
 # Chain i is stitched in the i-th column from the west, so its scan pins sit
-# above that column. The ring node sits in the middle of the north edge.
+# above that column. The ring node sits in the middle of the north edge. The
+# offsets were drawn for release 1.0's core and scale with the core's width,
+# so that a wider outline keeps the order of the pins.
 set core_width [expr {[microns [$core xMax]] - $x0}]
+set scale [expr {$core_width / $flow(pin_reference_width)}]
 set north {}
 for {set chain 0} {$chain < $flow(chains)} {incr chain} {
     set centre [expr {$x0 + ($chain + 0.5) * $core_width / $flow(chains)}]
-    lappend north "scan_in\[$chain\]" [expr {$centre - 0.6}] "scan_out\[$chain\]" [expr {$centre + 0.6}]
+    lappend north "scan_in\[$chain\]" [expr {$centre - 0.6 * $scale}] "scan_out\[$chain\]" [expr {$centre + 0.6 * $scale}]
 }
 set middle [expr {$die_width / 2.0}]
-lappend north fclk_rst_n [expr {$x0 + 2.0}]
-lappend north sclk [expr {$middle - 16.0}] scan_mode [expr {$middle - 15.0}] scan_en [expr {$middle - 14.0}]
-lappend north cclk_rst_n [expr {$middle - 13.0}]
+lappend north fclk_rst_n [expr {$x0 + 2.0 * $scale}]
+lappend north sclk [expr {$middle - 16.0 * $scale}] scan_mode [expr {$middle - 15.0 * $scale}] scan_en [expr {$middle - 14.0 * $scale}]
+lappend north cclk_rst_n [expr {$middle - 13.0 * $scale}]
 set ring_pins [list rclk rclk_rst_n {*}[bits ring_node_id 4] \
     ring_in_valid ring_in_write ring_in_done {*}[bits ring_in_addr 16] {*}[bits ring_in_data 32] \
     ring_out_valid ring_out_write ring_out_done {*}[bits ring_out_addr 16] {*}[bits ring_out_data 32]]
-lappend north {*}[spread $ring_pins [expr {$middle - 12.0}] [expr {$middle + 12.0}]]
+lappend north {*}[spread $ring_pins [expr {$middle - 12.0 * $scale}] [expr {$middle + 12.0 * $scale}]]
 
 proc by_wanted_x {wanted} {
     set pairs {}

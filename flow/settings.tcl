@@ -7,11 +7,12 @@ set flow(netlist) [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build
 set flow(sdc) constraints/flow.sdc
 
 # LIBRARIES
-# The slow corner times placement. The macro has a typical view only.
+# The slow corner times placement. The macro has a typical view only. The
+# 32-flit derivative sets BUFFER_MACRO to its 128-word macro.
 set flow(vts) {R L SL}
 set flow(tech_lef) $flow(platform)/lef/asap7_tech_1x_201209.lef
 set flow(cell_lefs) [lmap vt $flow(vts) { string cat $flow(platform)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set flow(macro) fakeregfile_64x64
+set flow(macro) [expr {[info exists ::env(BUFFER_MACRO)] ? $::env(BUFFER_MACRO) : "fakeregfile_64x64"}]
 set flow(macro_lef) $flow(platform)/lef/$flow(macro).lef
 set flow(macro_lib) $flow(platform)/lib/NLDM/$flow(macro).lib
 set flow(libs) {}
@@ -25,8 +26,10 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL* ICGx*D
 
 # FLOORPLAN
 set flow(utilization) 0.53
-# The outline was derived from the netlist below and fixed at RTL freeze.
-set flow(core_size) {192.78 94.23}
+# The outline was derived from the netlist below and fixed at RTL freeze. The
+# derivative's outline, derived in the same way from its own netlist, comes
+# in CORE_SIZE.
+set flow(core_size) [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : {192.78 94.23}}]
 set flow(aspect) 2.0
 set flow(core_space) 2.16
 set flow(site) asap7sc7p5t
@@ -36,6 +39,8 @@ set flow(pin_layer) M5
 set flow(pin_width) 0.024
 set flow(pin_depth) 0.384
 set flow(pin_tracks) 2
+# The core width for which the north edge's offsets were drawn.
+set flow(pin_reference_width) 192.78
 
 # MACROS
 set flow(macro_halo) 1.08
@@ -48,6 +53,13 @@ set flow(ingress_band_density) 0.5
 set flow(ingress_band_min) 5.4
 set flow(macro_grid_y) 2.16
 set flow(macro_back_space) 0.054
+# Pairs stand on a pitch of whole sites. The router reaches a macro pin from an
+# M5 track that crosses it where there is one, and on the 128-word macro,
+# whose M4 supply bars begin 24 nm past the pins' ends, that via's landing
+# breaks the end-of-line rules. The derivative sets MACRO_PAIR_GRID to 0.432
+# um, a whole number of sites and of M5 tracks, so that every pair's pins lie
+# off the tracks as the first pair's do; 0 keeps the site.
+set flow(macro_pair_grid) [expr {[info exists ::env(MACRO_PAIR_GRID)] ? $::env(MACRO_PAIR_GRID) : 0}]
 
 # POWER
 set flow(rail_width) 0.018
@@ -101,6 +113,11 @@ set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set flow(clock_wire_layer) M5
 set flow(tree_max_skew) 50
+# In release 2.0 one buffer drove eleven others along a 90 um trunk, and the
+# far inputs read 63.5 ps of slew at SS. The derivative holds every pin of the
+# trees to 60 ps, and TREE_BUFFER_DISTANCE puts a repeater on its trunks every
+# that many um; 0 leaves the spacing to the tree builder.
+set flow(tree_buffer_distance) [expr {[info exists ::env(TREE_BUFFER_DISTANCE)] ? $::env(TREE_BUFFER_DISTANCE) : 0}]
 set flow(skew_limit) 80
 set flow(insertion_limit) 350
 set flow(balance_tolerance) 6
