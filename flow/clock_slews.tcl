@@ -7,7 +7,8 @@ set_thread_count [expr {$flow(threads) / 2}]
 # run's parasitics, one mode and corner a session. Clock pins of registers,
 # clock gates, latches and macros are held to the sign-off's limit for ASAP7
 # clock pins, which it checks at TT only, at every corner; the inputs of the
-# tree's buffers and root muxes are reported beside them.
+# tree's buffers and root muxes are reported beside them, and held to the
+# same limit where SLEW_TREE is 1.
 set mode $::env(SLEW_MODE)
 set corner $::env(SLEW_CORNER)
 set spef $::env(SLEW_SPEF)
@@ -87,8 +88,21 @@ foreach kind {sink tree} {
     }
 }
 close $channel
-set over [dict get $figures sink over]
-if {$over} {
-    fail "$mode $corner: $over clock pins over $limit ps, worst [format %.1f [dict get $figures sink worst]] ps at [dict get $figures sink at]"
+set held {sink}
+if {[info exists ::env(SLEW_TREE)] && $::env(SLEW_TREE)} {
+    lappend held tree
+}
+set names {sink "clock pins" tree "tree buffer inputs"}
+set faults 0
+foreach kind $held {
+    dict with figures $kind {
+        if {$over} {
+            puts "ERROR: $mode $corner: $over [dict get $names $kind] over $limit ps, worst [format %.1f $worst] ps at $at"
+            incr faults
+        }
+    }
+}
+if {$faults} {
+    fail "$mode $corner: clock slew over $limit ps"
 }
 puts "CLOCK SLEWS $mode $corner written to $report"
