@@ -12,10 +12,25 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 ifdef CCLK_PERIOD
 export CCLK_PERIOD
 endif
+# The buffer macro, the core size, the spacing of the trees' repeaters and
+# the grid of the macro pairs' pitch, in um, which the 32-flit derivative sets.
+BUFFER_MACRO ?= fakeregfile_64x64
+export BUFFER_MACRO
+ifdef CORE_SIZE
+export CORE_SIZE
+endif
+ifdef TREE_BUFFER_DISTANCE
+export TREE_BUFFER_DISTANCE
+endif
+ifdef MACRO_PAIR_GRID
+export MACRO_PAIR_GRID
+endif
+FLOW_SETTINGS := BUFFER_MACRO=$(BUFFER_MACRO) CORE_SIZE=$(CORE_SIZE) CCLK_PERIOD=$(CCLK_PERIOD) \
+	TREE_BUFFER_DISTANCE=$(TREE_BUFFER_DISTANCE) MACRO_PAIR_GRID=$(MACRO_PAIR_GRID)
 
 include tools/tools.mk
 
-.PHONY: all ci picture signoff signoff-eco signoff-grade grade-source grade-cases grade-picture grade-mutant-proofs eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows crossing-slacks clock-slews clock-slews-cases mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
+.PHONY: all ci picture signoff signoff-eco signoff-grade signoff-deep grade-source grade-cases grade-picture grade-mutant-proofs deep-source deep-cases deep-picture deep-mutant-proofs eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows crossing-slacks clock-slews clock-slews-cases mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -31,7 +46,7 @@ endef
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 $(STAMPS)/synth: FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),ENTRIES=$(ENTRIES))
+	$(call stamp,$@,$(SYNTH_INPUTS),ENTRIES=$(ENTRIES) $(FLOW_SETTINGS))
 
 $(SYNTH_DIR)/ftc.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)/reports
@@ -49,7 +64,7 @@ script_of = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(
 
 define layout_stage
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call stamp,$$@,$(2) $(call script_of,$(1)) $(FLOW_COMMON) $(3),)
+	$$(call stamp,$$@,$(2) $(call script_of,$(1)) $(FLOW_COMMON) $(3),$(FLOW_SETTINGS))
 
 $(PNR_DIR)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(PNR_DIR)/logs
@@ -244,7 +259,7 @@ scan-shift: $(PNR_DIR)/final.v
 # The testbench runs on the RTL and on the routed netlist, after its bad case
 # has failed as it must.
 RESET_X_DIR := $(abspath $(BUILD))/reset_x
-RESET_X_FILES := $(abspath models/fakeregfile_64x64.sv tb/reset_x_tb.sv) -v $(RESET_X_DIR)/cells.v
+RESET_X_FILES := $(abspath models/$(BUFFER_MACRO).sv tb/reset_x_tb.sv) -v $(RESET_X_DIR)/cells.v
 
 reset-x: $(PNR_DIR)/final.v
 	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
@@ -305,8 +320,10 @@ port-windows: $(PNR_DIR)/final.def
 # CLOCK SLEWS
 # The slew at every clock pin in each mode and corner, held to the sign-off's
 # limit for ASAP7 clock pins, which it checks at TT only; the tree's buffer
-# inputs are reported beside them. The bad case weakens one clock buffer.
-clock_slews = env SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef PNR_DIR=$(PNR_DIR) $(3) \
+# inputs are reported beside them, and held to the same limit where
+# CLOCK_SLEW_TREE is 1. The bad case weakens one clock buffer.
+CLOCK_SLEW_TREE ?= 0
+clock_slews = env SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef SLEW_TREE=$(CLOCK_SLEW_TREE) PNR_DIR=$(PNR_DIR) $(3) \
 	$(OPENROAD) -exit -no_init -threads 4 -log $(PNR_DIR)/logs/clock_slews_$(1)_$(2)$(4).log flow/clock_slews.tcl > /dev/null
 
 clock-slews: $(PNR_DIR)/final.def
@@ -321,6 +338,10 @@ clock-slews: $(PNR_DIR)/final.def
 clock-slews-cases: $(PNR_DIR)/final.def
 	@$(call expect_failure,$(call clock_slews,func,ss,CHECK_CASE=tests/cases/clock_gate_weakened.tcl,_case),$(PNR_DIR)/logs/clock_slews_func_ss_case.log,clock pins over 60.0 ps)
 	@echo "clock-slews: the bad case failed as it must"
+ifeq ($(CLOCK_SLEW_TREE),1)
+	@$(call expect_failure,$(call clock_slews,func,ss,CHECK_CASE=tests/cases/clock_trunk_weakened.tcl,_trunk_case),$(PNR_DIR)/logs/clock_slews_func_ss_trunk_case.log,tree buffer inputs over 60.0 ps)
+	@echo "clock-slews: the tree bad case failed as it must"
+endif
 
 # CROSSING SLACKS
 # Each bounded crossing with its bound and worst slack at SS, from the
@@ -359,17 +380,25 @@ eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_BUILD)/pnr SYNTH_DIR=$(ECO
 	STAMPS=$(BUILD)/eco/stamps RTL_FILES="$(ECO_RTL_FILES)" ECO_BASE=$(PNR_DIR) \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_eco1 $(1)
 
-$(STAMPS)/eco_source: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(wildcard tests/cases/mutants/*) $(ECO_PATCHES),)
+# PATCHED SOURCE
+# A copy of the RTL, the testbench and the mutant proofs with a release's
+# patches applied in order, made again when any of them changed.
+# $(1): release name, $(2): patches
+define patched_source
+$$(STAMPS)/$(1)_source: FORCE
+	$$(call stamp,$$@,$$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $$(wildcard tests/cases/mutants/*) $(2),)
 
-$(ECO_SOURCE)/applied: $(STAMPS)/eco_source
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests/cases
-	cp -r rtl tb $(ECO_SOURCE)/
-	cp -r tests/cases/mutants $(ECO_SOURCE)/tests/cases/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	@touch $@
+$$(BUILD)/$(1)/src/applied: $$(STAMPS)/$(1)_source
+	@rm -rf $$(BUILD)/$(1)/src && mkdir -p $$(BUILD)/$(1)/src/tests/cases
+	cp -r rtl tb $$(BUILD)/$(1)/src/
+	cp -r tests/cases/mutants $$(BUILD)/$(1)/src/tests/cases/
+	for patch in $(2); do patch -d $$(BUILD)/$(1)/src -p1 --quiet --no-backup-if-mismatch < $$$$patch; done
+	@touch $$@
 
-eco-source: $(ECO_SOURCE)/applied
+$(1)-source: $$(BUILD)/$(1)/src/applied
+endef
+
+$(eval $(call patched_source,eco,$(ECO_PATCHES)))
 
 eco-synth: eco-source
 	$(call eco_make,synth)
@@ -459,17 +488,7 @@ grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_BUILD)/pnr SYNTH_DIR=$
 	STAMPS=$(BUILD)/grade/stamps RTL_FILES="$(GRADE_RTL_FILES)" CCLK_PERIOD=833 \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_1200 SIGNOFF_CONFIG=signoff/ftc_1200.toml ECO_BASE=none $(1)
 
-$(STAMPS)/grade_source: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/ftc_model.sv tb/ftc_tb.sv $(wildcard tests/cases/mutants/*) $(GRADE_PATCHES),)
-
-$(GRADE_SOURCE)/applied: $(STAMPS)/grade_source
-	@rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)/tests/cases
-	cp -r rtl tb $(GRADE_SOURCE)/
-	cp -r tests/cases/mutants $(GRADE_SOURCE)/tests/cases/
-	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	@touch $@
-
-grade-source: $(GRADE_SOURCE)/applied
+$(eval $(call patched_source,grade,$(GRADE_PATCHES)))
 
 # Any 1.0 target on the grade, as make grade-TARGET (grade-place, grade-final).
 grade-%: grade-source
@@ -507,6 +526,62 @@ signoff-grade: grade-source
 	$(call grade_make,clock-slews) || status=1; \
 	exit $$status
 
+# RELEASE 3.0: A 32-FLIT INGRESS BUFFER
+# The derivative is release 2.0's RTL with a further patch that doubles the
+# buffer, built by the whole flow in an outline of its own with eight
+# 128-word macros. A fourth make runs the 1.0 rules with its build folders
+# under build/deep and the derivative's settings.
+DEEP_BUILD := $(abspath $(BUILD))/deep
+DEEP_SOURCE := $(BUILD)/deep/src
+DEEP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('deep/design.json'))['files']))" 2> /dev/null)
+DEEP_PATCHES := $(GRADE_PATCHES) deep/rtl.patch deep/tb.patch deep/mutant_proofs.patch
+# The outline by the floorplan's formula on the derivative's netlist, with
+# the core height on the row grid (plan, section Derivative floorplan).
+DEEP_CORE_SIZE := 196.02 95.85
+DEEP_MACRO := fakeregfile_128x64
+deep_make = $(MAKE) --no-print-directory PNR_DIR=$(DEEP_BUILD)/pnr SYNTH_DIR=$(DEEP_BUILD)/synth \
+	STAMPS=$(BUILD)/deep/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
+	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep SIGNOFF_CONFIG=signoff/ftc_deep.toml ECO_BASE=none $(1)
+
+$(eval $(call patched_source,deep,$(DEEP_PATCHES)))
+
+# Any 1.0 target on the derivative, as make deep-TARGET (deep-place, deep-final).
+deep-%: deep-source
+	$(call deep_make,$*)
+
+# The mutant proofs of release 1.1 on the derivative's RTL, with the
+# pointer widths that the deeper buffer forces.
+deep-mutant-proofs: deep-source
+	$(DEEP_SOURCE)/tests/cases/mutants/run.sh $(DEEP_BUILD)/mutant_proofs
+
+# A PNG of the routed release 3.0 layout for the run records.
+deep-picture: deep-source
+	$(call deep_make,final)
+	@mkdir -p $(abspath $(BUILD))/picture
+	BUFFER_MACRO=$(DEEP_MACRO) $(call draw,$(DEEP_BUILD)/pnr/final.def,routed_3_0)
+
+# The depth figure must fall below its goal on a 16-flit buffer, with its
+# own message; the script exits 0 only then.
+deep-cases: deep-source
+	@mkdir -p $(DEEP_BUILD)/cases
+	@tests/cases/deep_depth16.sh $(DEEP_BUILD)/cases/depth16 > $(DEEP_BUILD)/cases/depth16.log 2>&1 \
+		|| { tail -20 $(DEEP_BUILD)/cases/depth16.log; exit 1; }
+	@tail -3 $(DEEP_BUILD)/cases/depth16.log
+
+# The derivative's sign-off and the own checks on its layout and RTL.
+signoff-deep: deep-source
+	@status=0; \
+	$(call deep_make,final) || status=1; \
+	signoff run signoff/ftc_deep.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory deep-cases || status=1; \
+	$(call deep_make,-k own-checks) || status=1; \
+	$(call deep_make,port-windows) || status=1; \
+	$(call deep_make,crossing-slacks) || status=1; \
+	$(call deep_make,clock-slews-cases) || status=1; \
+	$(call deep_make,clock-slews) || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
 # the project's own checks with the views and their check, and the port
@@ -525,6 +600,7 @@ signoff: final
 	$(MAKE) --no-print-directory port-windows || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-deep || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO, its sign-off, and the own checks on its layout and

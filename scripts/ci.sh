@@ -35,21 +35,40 @@ signoff_step() {
     esac
 }
 
+# A check started in the background: its log, and its status.
+wait_for() {
+    local pid=$1
+    local log=$2
+    local status=0
+    wait "$pid" || status=$?
+    cat "$log"
+    return "$status"
+}
+
 # FUNCTION
 step "function (lock, design, bench, coverage, mutants)" \
     signoff_step signoff/ftc.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 
-# FUNCTION OF RELEASE 1.1
-# The patched copy of the RTL and testbench, with its own configuration.
+# FUNCTION OF RELEASES 1.1, 2.0 AND 3.0
+# The patched copies of the RTL and testbench, each with its own
+# configuration; every run of 2.0 and 3.0 is at 833 ps. The three checks run
+# side by side on four threads each, and are reported in order.
 step "release 1.1 patches apply" make eco-source
-step "release 1.1 function (lock, design, bench, coverage, mutants)" \
-    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 8
-
-# FUNCTION OF RELEASE 2.0
-# The grade's patched copy, with every testbench run at 833 ps.
 step "release 2.0 patches apply" make grade-source
-step "release 2.0 function (lock, design, bench, coverage, mutants)" \
-    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only lock,design,bench,coverage,mutants -j 8
+step "release 3.0 patches apply" make deep-source
+mkdir -p build/ci
+signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 4 \
+    > build/ci/function_eco1.log 2>&1 &
+eco1=$!
+signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only lock,design,bench,coverage,mutants -j 4 \
+    > build/ci/function_1200.log 2>&1 &
+grade=$!
+signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only lock,design,bench,coverage,mutants -j 4 \
+    > build/ci/function_deep.log 2>&1 &
+deep=$!
+step "release 1.1 function (lock, design, bench, coverage, mutants)" wait_for $eco1 build/ci/function_eco1.log
+step "release 2.0 function (lock, design, bench, coverage, mutants)" wait_for $grade build/ci/function_1200.log
+step "release 3.0 function (lock, design, bench, coverage, mutants)" wait_for $deep build/ci/function_deep.log
 
 # FLOW THROUGH PLACEMENT
 step "flow through placement, with its checks" make ci-flow
