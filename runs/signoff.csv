@@ -28,6 +28,22 @@ ftc_1200,setup_slack_ns,0.034571
 ftc_1200,synth_cells,50353
 ftc_1200,timed_endpoints,43167
 ftc_1200,wire_length_um,455119
+ftc_deep,bench_cycles_per_flit,4.801
+ftc_deep,bench_drain_cycles_per_flit,4
+ftc_deep,bench_flits_before_refusal,34
+ftc_deep,cell_area_um2,8584.32
+ftc_deep,core_area_um2,18788.5
+ftc_deep,die_area_um2,20068.1
+ftc_deep,excepted_endpoints,244
+ftc_deep,exceptions,26
+ftc_deep,hold_slack_ns,0.007174
+ftc_deep,max_delays_ns,2.25
+ftc_deep,period_ns,0.833
+ftc_deep,power_mw,97.8196
+ftc_deep,setup_slack_ns,0.013347
+ftc_deep,synth_cells,50006
+ftc_deep,timed_endpoints,43227
+ftc_deep,wire_length_um,482538
 ftc_eco1,bench_cycles_per_flit,3.999
 ftc_eco1,cell_area_um2,8481.52
 ftc_eco1,core_area_um2,18165.7
