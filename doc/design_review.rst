@@ -11,7 +11,9 @@ lists as open. Release 1.1 removes them by a functional ECO, whose plan was
 reviewed once more in the same way and gave cases E1 to E4. The plan of
 release 2.0, the grade with ``cclk`` at 1.2 GHz, was reviewed in the same
 way and gave cases G1 to G5. G6 is a fault of the testbench that its runs
-at the new clock ratio showed.
+at the new clock ratio showed. The plan of release 3.0, the derivative with a
+32-flit buffer, gave cases D1 to D4. D5 and D6 are faults that the
+derivative's runs showed, and D4's count was corrected by its runs.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +302,75 @@ at the new clock ratio showed.
        lead is longer than the core reset, and keeps the lead to the core
        reset's rise. At 1.0 ns the run is unchanged.
      - bench ``test=reset_all`` at 0.833 and 1.0 ns (run ``r16``)
+   * - D1
+     - Keeping release 2.0's 197.10 um width and growing the height gives a
+       197.10 x 102.33 um die, 1.926:1. The targets fix a 2:1 outline with
+       the south edge long, and the floorplan check faults any ratio more
+       than 0.001 from 2.
+     - high
+     - The outline comes from the floorplan's formula on the derivative's
+       netlist: 355 rows, core 196.02 x 95.85 um, die 200.34 x 100.17 um,
+       53.09%. The plan's estimate was 356 rows; the formula rounds to the
+       nearest row. Pin order is kept, pin places are spread by the pin
+       stage.
+     - floorplan check on the derivative's placed design, starting
+       utilization in its targets check (run ``r21``)
+   * - D2
+     - Both modes' constraints apply the macro's 10% typical-view derate
+       through ``get_lib_cells */fakeregfile_64x64``, and synthesis reads
+       the 64x64 views by name. With only the 128-word macro loaded the query
+       matches nothing and the flow stops, and a quiet query would drop the
+       derate.
+     - high
+     - ``BUFFER_MACRO`` names the macro for the constraints, synthesis, the
+       equivalence libraries, the simulation models, the flow's libraries
+       and the GDS merge. No query is quiet. Releases 1.0 to 2.0 rebuild to
+       their checksums.
+     - sign-off timing of run ``r21``, whose reports carry the derate on the
+       macros' arcs; the rebuild of run ``r22``
+   * - D3
+     - Two 6-bit pointers can be 32 counts apart the shorter way. With the
+       buffer empty at ``wr`` = ``rd`` = 32, a core reset and then a writer
+       reset while the reader still holds clears ``wr`` to 0, and the writer
+       steps 32 times at one every second cycle. Beat 0 is first accepted
+       about 72 ``fclk`` cycles after both pins rise, beyond the 64 that the
+       interface gave.
+     - medium
+     - The interface restates the bound after overlapping resets as 96
+       ``fclk`` cycles from 32 steps, and its table of differences lists it.
+       A reset alone keeps 64 cycles, and the reset lengths stay 40 cycles.
+     - ``test=reset_all``: the case at pointers 32, 31, 33, 0, 63, 1, 16
+       and 48, beat 0 sent at the bound and traced; the first beat 0 is
+       accepted about 70 cycles after both pins rise
+   * - D4
+     - Read mid-traffic, the depth is 30 to 31 flits for the derivative and
+       below its goal of 32. The bench already has its 12 runs.
+     - medium
+     - The figure is taken with ``egr_ready`` low from reset, then
+       all-literal flits at full rate, to the first refused flit, in a
+       phase added to ``test=overflow``. The plan counted 33 (17 for 16
+       flits); the runs give 34 and 18, because the path from the buffer
+       read to egress holds a whole flit as well. The goal of at least 32
+       still fails on a 16-flit buffer.
+     - goal ``bench_flits_before_refusal`` (34) in run ``r21``, and the bad
+       case on release 2.0's buffer, which prints 18
+   * - D5
+     - The 128-word macro's M4 supply bars begin 0.048 um from its pin edge
+       (0.096 um on the 64-word macro). Where an M5 track crosses the pins,
+       the router lands on them by a via whose M4 enclosure breaks the
+       end-of-line and spacing rules against the bars: 705 violations along
+       the pin edges of the two macros whose pins a track crossed.
+     - high
+     - The macro pairs stand on a pitch of 27.648 um, a whole number of
+       sites and of M5 tracks, so that no track crosses any macro's pins.
+     - run ``r19`` (705 violations), run ``r21`` (none)
+   * - D6
+     - The north pins' offsets from the die's middle are fixed in um, while
+       the chains' pins follow the core's width. On the wider outline six
+       ring and scan pins changed places, and the frozen check's pin order
+       failed.
+     - medium
+     - The north edge's offsets scale with the core's width, so the order is
+       that of release 2.0 on any width. At release 1.0's width the scale is
+       1 and the pins do not move.
+     - frozen check (ports and pin order) of run ``r21``

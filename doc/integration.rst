@@ -311,3 +311,104 @@ The block's static drop is 1.79% per rail (12.5 mV) at the workload's
 which now see ``cclk`` 20% more often. The chip's grid down to the straps
 has 1.21% of the 3% limit left. The chains hold 632 or 633 flops, and two
 change tree once through a lockup latch, as in release 1.0.
+
+Release 3.0
+-----------
+
+Release 3.0 has the function, ports, register map, clocks and pin order of
+release 2.0 with a 32-flit buffer, in a larger outline: a die of 200.34 x
+100.17 um (20,068 um2), core 196.02 x 95.85 um, 2.16 um from core to die,
+with the same layers and supply pins. The pins keep their edges and order.
+On the south edge the ingress bus spans x = 0.92 to 112.57 um and the egress
+bus 114.88 to 199.88 um, with ``cclk`` at 113.58 um and ``fclk`` at
+0.44 um. On the north edge the ring pins span 88.09 to 112.28 um and the
+chains' pins 7.69 to 192.68 um. ``pin_order.csv`` under ``build/deep/pnr``
+gives every place. ``make deep-views`` writes the views there in the same
+form, ``make deep-check-views`` holds them to the routed design, and the
+chip's ``cclk`` is defined at 833 ps as for release 2.0. The figures below
+are the sign-off timer's from run ``r21``.
+
+Mean register arrival from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``cclk``
+     - 257.4 ps
+     - 190.6 ps
+     - 153.9 ps
+   * - ``fclk``
+     - 257.1 ps
+     - 191.7 ps
+     - 154.9 ps
+   * - ``rclk``
+     - 251.8 ps
+     - 186.5 ps
+     - 149.1 ps
+   * - ``sclk``, in ``shift``
+     - 287.3 ps
+     - 213.9 ps
+     - 173.2 ps
+
+At SS the latest register sees ``cclk`` 269.6 ps and ``sclk`` 299.5 ps
+after its pin, and the skew within a domain is at most 24.2 ps in ``func``
+and 50.3 ps in ``shift`` (own check ``check-targets``). The trees carry a
+repeater on every 60 um of trunk, which adds about 15 ps of insertion
+against release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Least setup slack
+     - Least hold slack
+     - Window of the neighbour's clock
+     - Release 2.0
+   * - ingress bus (in)
+     - 244.8 ps (SS)
+     - 15.7 ps (FF)
+     - -15.7 to +244.8 ps
+     - -16.1 to +232.0 ps
+   * - ``egr_ready`` (in)
+     - 35.6 ps (SS)
+     - 72.4 ps (FF)
+     - -72.4 to +35.6 ps
+     - -73.4 to +30.5 ps
+   * - egress outputs
+     - 94.8 ps (SS)
+     - 28.5 ps (FF)
+     - -94.8 to +28.5 ps
+     - -92.0 to +29.1 ps
+   * - ring inputs
+     - 4,834.3 ps (SS)
+     - 10.4 ps (FF)
+     - -10.4 to +4,834.3 ps
+     - -9.9 to +4,912.6 ps
+   * - ring outputs
+     - 5,700.2 ps (SS)
+     - 47.8 ps (FF)
+     - -5,700.2 to +47.8 ps
+     - -5,717.2 to +51.0 ps
+
+The combined windows are -15.7 to +244.8 ps for the front end, -72.4 to
++28.5 ps for the trace writer and -10.4 to +47.8 ps for the ring
+neighbours. Every early edge is now at or above the 10 ps hold
+uncertainty.
+
+The block's static drop is 1.64% per rail (11.5 mV) at the workload's
+97.8 mW, with 2.5 mW counted for each macro. The 128-word macros' internal
+power in their typical view is higher than the 64-word ones' (67.9 mW for
+the eight against 63.9 mW), and the larger die spreads the current, so the
+drop is below release 2.0's 1.79%. The chip's grid down to the straps has
+1.36% of the 3% limit left. The chains hold 633 or 634 flops, and two
+change tree once through a lockup latch.
+
+After overlapping ``fclk`` and ``cclk`` resets a beat 0 is accepted from
+96 ``fclk`` cycles after both pins are high (64 in release 2.0). Every other
+recovery bound and the reset lengths are those of release 2.0
+(``doc/interface.rst``, section Release 3.0).
+

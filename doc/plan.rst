@@ -654,6 +654,141 @@ release 1.1's. Sign-off keeps the budgets.
      - -49.3 to +24.3 ps
      - -73.4 to +29.1 ps
 
+Derivative with a 32-flit buffer
+--------------------------------
+
+Release 3.0 is release 2.0 with the ingress buffer doubled to 32 flits, so
+that the trace writer can stall for about 128 ns at link rate before a flit
+is refused. Its RTL is release 2.0's with the patch ``deep/rtl.patch``, and
+it is built by the whole flow with ``cclk`` at 833 ps, in an outline of its
+own. The stage scripts and constraints are those of the other releases. What
+differs is given to them as settings, and with the settings unset releases
+1.0, 1.1 and 2.0 rebuild to their checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 3.0
+     - Other releases
+     - Read by
+   * - ``BUFFER_MACRO``
+     - ``fakeregfile_128x64``
+     - ``fakeregfile_64x64``
+     - the macro derate in both modes' constraints, synthesis, the
+       equivalence libraries, the simulation models, the flow's libraries
+       and the GDS merge
+   * - ``CORE_SIZE``
+     - 196.02 x 95.85 um
+     - 192.78 x 94.23 um
+     - the floorplan
+   * - ``TREE_BUFFER_DISTANCE``
+     - 60 um
+     - left to the tree builder
+     - the clock tree stage
+   * - ``MACRO_PAIR_GRID``
+     - 0.432 um
+     - one site, 0.054 um
+     - the macro row
+
+No query is made quiet for the macro, so a derate that matched nothing
+would stop the flow, and the sign-off timing reports show the 10% derate on
+the 128-word macro's arcs (design review D2).
+
+Buffer
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - macro
+     - 64 words of 64 bits, 8.36 x 28.0 um
+     - 128 words of 64 bits, 8.36 x 33.6 um
+   * - beat address
+     - 6 bits
+     - 7 bits
+   * - flit pointers ``wr`` and ``rd`` (Gray across the crossing)
+     - 5 bits
+     - 6 bits
+   * - the writer accepts a flit while ``wr - rd`` is below
+     - 15
+     - 31
+   * - a side in ``hold`` steps down or up while the distance is at most
+     - 16
+     - 32
+
+The handshake's rules are unchanged. Seven flops are added: one bit on each
+Gray pointer, two on each pointer's synchronizer and one on the read
+address. The dropped-flit count, the drop mark, the loss bit, the counters
+and the register map are those of release 2.0. A side that re-aligns now
+takes up to 32 steps, so the interface restates the recovery after
+overlapping resets from them (design review D3).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline comes from the floorplan's formula on the derivative's own
+netlist (design review D1). Synthesis at 833 ps gives 50,014 cells, 7,728.0
+um2 at scan-flop area, and the macros take 8 x 8.36 x 33.6 = 2,247.2 um2:
+
+- core area (7,728.0 + 2,247.2) / 0.53 = 18,821.0 um2;
+- the core height H solves 2H^2 + 2 x 2.16 x H = 18,821.0, H = 95.93 um,
+  which the formula puts on the nearest row, 355 rows of 0.27 um, 95.85 um;
+- core 196.02 x 95.85 um, die 200.34 x 100.17 um (20,068 um2, 2:1),
+  starting utilization 53.09%.
+
+The plan's estimate of 356 rows rounded the height up and counted 15 um2
+more cells, and gives 52.80%. The formula of release 1.0 rounds to the
+nearest row, which is also nearer 53%.
+
+- Pins keep release 2.0's edges and order, and the pin stage spreads them
+  over the longer edges by its rules. The ingress bytes stay under their
+  macros and the egress bus runs from the macro row's east end to the die's
+  east edge. The offsets of the north pins scale with the core's width, so
+  the chains' pins and the ring's keep their order.
+- The macro row stays 8.64 um above the south edge, in the same MY and R0
+  pairs. Each macro has 80 switching inputs, and the channel keeps its
+  minimum of 10.81 um between pin edges. The 128-word macro's M4 supply bars
+  begin 0.048 um from its pin edge, where the 64-word macro's begin at
+  0.096 um, and the router reached a pin through an M5 track that crosses it
+  with an M4 landing that broke the end-of-line rules against those bars
+  (run ``r19``, 705 violations at the pin edges of the two macros whose pins
+  an M5 track crossed). The pairs now stand on a pitch of 27.648 um, a whole
+  number of sites and of M5 tracks, so every macro's pins lie between two
+  tracks, as the first pair's always did.
+- The core is 1.62 um taller while each macro is 5.6 um taller, so the
+  region above the row loses about 4 um of height.
+- The power grid keeps its layers and pitches. The macro grid's M5 straps at
+  2.7 um cross each macro's M4 supply bars, which come at 0.768 um, over the
+  full 33.6 um.
+
+Clock trees of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 one buffer drove eleven others along a 90 um trunk, and their
+inputs read up to 63.5 ps of slew at SS, over the 60 ps that the clock pins
+must meet. The derivative holds every pin of the trees (buffers, gates, root
+muxes and clock pins) to 60 ps at SS, TT and FF in both modes, and the
+clock-slew check fails where one is over. The tree builder puts a repeater
+on its trunks every 60 um. On release 2.0's placement, by the placement
+estimate, spacings of 40, 50, 60, 70 and 80 um gave a worst buffer input of
+56.7, 61.0, 58.6, 61.0 and 62.0 ps against 67.3 ps without, and 60 um cost
+about 15 ps of insertion.
+
+The routed derivative reads 59.5 ps at its worst tree buffer input and
+38.9 ps at its worst clock pin at SS (run ``r21``). The repeaters spread each
+tree's arrivals, so the ``shift`` skew rose from 36.4 to 50.3 ps and the
+scan-path hold buffers from 115.7 to 158.4 um2, inside the 80 ps and 8%
+targets.
+
+The sign-off of the derivative (run ``r21``) reads +13.3 ps of setup at SS,
+on the read pointer's update through the 6-bit Gray decode, the distance
+compare and the increment (17 gates), and +7.2 ps of hold at FF. The trace
+writer's window is -72.4 to +28.5 ps, and the ring's early edge is 10.4 ps.
+
 Scan
 ----
 
