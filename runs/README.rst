@@ -166,6 +166,50 @@ RTL rest on the working copy of that time and say so.
      - 60,292
      - 8,566
 
+   * - ``r19_deep_first_route``
+     - before ``68ea52b``, checkout
+     - release 3.0's first layout; detailed routing left 705 violations
+     - 21.3 (after the tree's repair)
+     - 0.0
+     - 9.7
+     - 0
+     - 705
+     -
+     -
+
+   * - ``r20_deep_first_signoff``
+     - before ``68ea52b``, checkout
+     - release 3.0 on the pair grid, its first sign-off (frozen and record failed)
+     - 29.4
+     - 0.0
+     - 5.3
+     - 0
+     - 0
+     - 60,187
+     - 8,590
+
+   * - ``r21_deep_signoff``
+     - ``f42a660``, checkout
+     - release 3.0, its sign-off and own checks
+     - 13.3
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 60,383
+     - 8,584
+
+   * - ``r22_rebuild``
+     - ``68ea52b``, checkout
+     - releases 1.0, 1.1 and 2.0 rebuilt with the derivative's settings, to their sums
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1`` and
 ``r17_mutant_proofs_2_0`` the proofs for four of them on the 1.0, 1.1 and
@@ -173,5 +217,5 @@ RTL rest on the working copy of that time and say so.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
 ``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
 ``r13`` repeated, under ``ftc_eco1``, and those of ``r16``, which ``r18``
-repeated, under ``ftc_1200``. In ``r15`` the setup and hold figures are those of the
+repeated, under ``ftc_1200``, and those of ``r21`` under ``ftc_deep``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
