@@ -211,9 +211,9 @@ RTL rest on the working copy of that time and say so.
      -
 
 ``r04_mutants`` records the mutant run and its survivors, and
-``r09_mutant_proofs``, ``r14_mutant_proofs_1_1`` and
-``r17_mutant_proofs_2_0`` the proofs for four of them on the 1.0, 1.1 and
-2.0 RTL; none is a flow run.
+``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
+and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
+2.0 and 3.0 RTL; none is a flow run.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
 ``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
 ``r13`` repeated, under ``ftc_eco1``, and those of ``r16``, which ``r18``
