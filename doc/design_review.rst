@@ -326,8 +326,8 @@ derivative's runs showed, and D4's count was corrected by its runs.
        equivalence libraries, the simulation models, the flow's libraries
        and the GDS merge. No query is quiet. Releases 1.0 to 2.0 rebuild to
        their checksums.
-     - sign-off timing of run ``r21``, whose reports carry the derate on the
-       macros' arcs; the rebuild of run ``r22``
+     - sign-off timing of run ``r21``, whose effective constraints carry
+       the derate on ``fakeregfile_128x64``; the rebuild of run ``r22``
    * - D3
      - Two 6-bit pointers can be 32 counts apart the shorter way. With the
        buffer empty at ``wr`` = ``rd`` = 32, a core reset and then a writer

@@ -28,8 +28,12 @@ and the routed netlist, the targets with their six bad cases, the views and
 their check with two bad cases, the port windows, the crossing slacks, the
 clock slews at every tree pin with two bad cases (a weakened gate driver and
 a weakened trunk buffer), and the depth figure on a 16-flit buffer (18). The
-frozen check found release 2.0's ports and pin order. The timing reports
-carry the 10% derate on the 128-word macros' arcs.
+frozen check found release 2.0's ports and pin order. The sign-off timer's
+effective constraints apply the 10% derate to the 128-word macro in both
+modes::
+
+    set_timing_derate -cell_delay -early 0.900000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+    set_timing_derate -cell_delay -late 1.100000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 
 The worst setup path is new: the read pointer's update, from ``rd_gray[5]``
 through the Gray decode, the distance compare and the increment to
