@@ -692,8 +692,8 @@ differs is given to them as settings, and with the settings unset releases
      - the macro row
 
 No query is made quiet for the macro, so a derate that matched nothing
-would stop the flow, and the sign-off timing reports show the 10% derate on
-the 128-word macro's arcs (design review D2).
+would stop the flow, and the sign-off timer's effective constraints apply the
+10% derate to the 128-word macro in both modes (design review D2).
 
 Buffer
 ~~~~~~
