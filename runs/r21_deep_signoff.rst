@@ -117,7 +117,7 @@ The scan-path hold buffers grew by 43 um2 with the ``shift`` skew, which the
 trunk repeaters raised from 36.4 to 50.3 ps: the three trees' legs balance
 to 8 ps, and the repeaters spread each tree's own arrivals. The macro-pin
 buffers fell, since the 128-word macro's pins are spread over a longer edge.
-Every interface edge is at least release 1.1's (ring 7.6 ps, ingress
+No useful skew is used. Every interface edge is at least release 1.1's (ring 7.6 ps, ingress
 9.3 ps) and the writer window keeps its [-20, +20] ps floor. The worst tree
 buffer input is 0.5 ps under the limit.
 
