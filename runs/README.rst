@@ -210,6 +210,17 @@ RTL rest on the working copy of that time and say so.
      -
      -
 
+   * - ``r24_release_3_0``
+     - ``4c56111``, fresh clone
+     - release run: ``make signoff`` with the release bars for 1.0, 1.1, 2.0 and 3.0
+     - 13.3
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 60,383
+     - 8,584
+
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
 and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
@@ -217,5 +228,5 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
 ``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
 ``r13`` repeated, under ``ftc_eco1``, and those of ``r16``, which ``r18``
-repeated, under ``ftc_1200``, and those of ``r21`` under ``ftc_deep``. In ``r15`` the setup and hold figures are those of the
+repeated, under ``ftc_1200``, and those of ``r21``, which ``r24`` repeated, under ``ftc_deep``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
