@@ -412,3 +412,69 @@ After overlapping ``fclk`` and ``cclk`` resets a beat 0 is accepted from
 recovery bound and the reset lengths are those of release 2.0
 (``doc/interface.rst``, section Release 3.0).
 
+
+Build commands
+--------------
+
+Besides ``make ci``, ``make final``, ``make views`` and ``make signoff``, the
+Makefile has the commands below. Every result is under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth``
+     - ``build/synth/ftc.v`` and the cell count by unit
+   * - ``make place``
+     - floorplan, pins, macros, grid, taps, scan, placement, stitching and
+       the placed timing reports under ``build/pnr/reports``
+   * - ``make check-views``
+     - the views against the routed design: each model's interface slacks
+       within 2 ps, and the LEF's pins against the pin order and the DEF.
+       ``make check-views-cases`` shows its two bad cases failing
+   * - ``make port-windows``
+     - after ``make signoff``, the window of each neighbour's clock inside
+       which the port budgets hold (``build/pnr/reports/port_windows.txt``)
+   * - ``make mutant-proofs``
+     - formal proofs for four surviving mutants, about an hour, outside CI.
+       ``make eco-mutant-proofs``, ``make grade-mutant-proofs`` and ``make
+       deep-mutant-proofs`` run them on the 1.1, 2.0 and 3.0 copies
+   * - ``make eco``
+     - release 1.1: the patches of ``eco/`` applied to a copy under
+       ``build/eco/src``, its synthesis, and the ECO stages on the 1.0
+       database, giving ``build/eco/pnr/final.def``, ``final.v`` and
+       ``final.gds`` and the report ``build/eco/pnr/reports/eco.txt``
+   * - ``make eco-views``
+     - the hand-off views of release 1.1 under ``build/eco/pnr/views``
+   * - ``make eco-cases``
+     - the ECO patch stage's three bad cases, each of which must stop it
+   * - ``make grade-final``, ``make grade-views``, ``make grade-TARGET``
+     - release 2.0: the patches of ``eco/`` and ``grade_1200/`` applied to a
+       copy under ``build/grade/src``, and any 1.0 target run on it with
+       ``CCLK_PERIOD=833`` and its results under ``build/grade``
+   * - ``make deep-final``, ``make deep-views``, ``make deep-TARGET``
+     - release 3.0: the patches of ``eco/``, ``grade_1200/`` and ``deep/``
+       applied to a copy under ``build/deep/src``, and any 1.0 target run on
+       it with the derivative's settings and its results under
+       ``build/deep``. ``make deep-mutant-proofs`` runs the mutant proofs on
+       its RTL
+
+``make signoff`` runs ``make final``, the whole sign-off, then the own checks
+(``make own-checks``: ``scan-shift``, ``reset-x``, ``check-targets``,
+``check-targets-cases``, ``check-views`` and ``check-views-cases``) and the
+port windows. It then does the same for each later release:
+
+- Release 1.1 (``make signoff-eco``): ``make eco``, the sign-off of
+  ``signoff/ftc_eco1.toml``, ``make eco-cases``, and the own checks and port
+  windows on the ECO.
+- Release 2.0 (``make signoff-grade``): the sign-off of
+  ``signoff/ftc_1200.toml``, the drain bad case, the own checks, the port
+  windows, the crossing slacks, and the clock slews at every corner with
+  their bad case.
+- Release 3.0 (``make signoff-deep``): the same as 2.0 with the depth bad
+  case in place of the drain one, and the clock slews held at every tree
+  pin.
+
+It fails if any part fails. ``SIGNOFF_FLAGS=--release`` applies the release
+bars.

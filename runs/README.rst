@@ -230,3 +230,54 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 ``r13`` repeated, under ``ftc_eco1``, and those of ``r16``, which ``r18``
 repeated, under ``ftc_1200``, and those of ``r21``, which ``r24`` repeated, under ``ftc_deep``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
+
+Open items
+----------
+
+These items stay open after release 3.0. None of them stands in
+``signoff/pending``.
+
+- Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0 and 3.0. It
+  changes only ``STATUS.busy`` for a few ring cycles when a ring reset
+  overlaps a core reset, which the interface leaves free. Mutants 23, 27, 92
+  and 104 are proved to change nothing at the ports on each copy
+  (``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``,
+  ``r23_mutant_proofs_3_0``). The survivor 13 of 3.0, which holds the read
+  enable of macro 0 at 1, shows at no port by the argument and simulations
+  of ``r23``, but these are no proof. The proof harness also takes ports of
+  the wrong width without an error (``r23``).
+- Testbench limits since 1.1. After an ``fclk`` reset alone no flit is
+  refused, so a refused count above 0 is checked only after core resets.
+  ``egr_ready`` at the fourth edge after a core reset is seen only as
+  ``egr_valid`` staying 0. The random start states come from a simulator
+  option that the sign-off's runs do not take. The sweep of a second core
+  reset is placed from the first accepted flit.
+- Clock slew at SS. In 1.1 the ring status gate drives five clock pins at
+  72.6 ps, and in 2.0 five inputs of the tree's buffers reach up to
+  63.5 ps. Our check runs in ``make signoff`` for 2.0 (clock pins) and 3.0
+  (every tree pin) only. The worst tree buffer input of 3.0 is 0.5 ps under
+  the 60 ps limit.
+- Checks at their figure. The drain figure of 2.0 and 3.0 is exactly 4.000,
+  and the drain check sees only all-literal and all-hit records. The depth
+  check of 3.0 expects exactly 34, and its D3 case does not check that the
+  pointers really stepped 32 times.
+- The 1.1 ECO stage was not tried on an output port without a buffer, on
+  constants or assignments in the patched netlist, or on a register that a
+  patch removes. Its retry on an unreachable pin never ran. It cannot tell
+  when a changed register is missing from ``eco/endpoints.txt``, which the
+  sign-off's ``equiv`` check can.
+- Estimates. The buffer macros have a typical view only, so paths, power and
+  IR drop through them are estimates.
+- Limits of the checks. ASAP7 has no LVS deck, and the metal is only traced
+  to the cells' pins. The IR drop is fed over the M7 supply pins, the scan
+  shift runs at zero delay and the four-state reset drives idle ports only.
+  The two timers of the view check differ by up to 2.7 ps, which is a
+  listed known difference in 2.0 and 3.0.
+- Integration risk. A ring neighbour clocked more than 7.6 ps before the
+  block's mean register clock fails hold at FF in 1.1 (6.9 ps in 1.0,
+  9.9 ps in 2.0 and 10.4 ps in 3.0). Except in 3.0 this is below the 10 ps
+  hold uncertainty. The integration notes give the windows (sections
+  Interface windows, Release 1.1, Release 2.0 and Release 3.0).
+- Coverage leaves four lines and three branches unreached in the 1.1 copy
+  and after: the writer's step up, the reader's step down, and the ring word
+  that is never clocked.
