@@ -25,6 +25,14 @@ endif
 ifdef MACRO_PAIR_GRID
 export MACRO_PAIR_GRID
 endif
+# The database that the targets check and the spare report read, which
+# release 3.1 sets to its own.
+ifdef TARGETS_DB
+export TARGETS_DB
+endif
+ifdef SPARE_DB
+export SPARE_DB
+endif
 FLOW_SETTINGS := BUFFER_MACRO=$(BUFFER_MACRO) CORE_SIZE=$(CORE_SIZE) CCLK_PERIOD=$(CCLK_PERIOD) \
 	TREE_BUFFER_DISTANCE=$(TREE_BUFFER_DISTANCE) MACRO_PAIR_GRID=$(MACRO_PAIR_GRID)
 
@@ -352,6 +360,38 @@ crossing-slacks: $(PNR_DIR)/final.def
 		-log $(PNR_DIR)/logs/crossing_slacks.log flow/crossing_slacks.tcl > /dev/null
 	@cat $(PNR_DIR)/reports/crossing_slacks.txt
 
+# UNIT SLACKS
+# The worst setup path into and out of each control unit's flops at SS, from
+# the sign-off run's parasitics, for the run records. The bad case adds a
+# unit whose pattern matches no flop.
+unit_slacks = env SLACK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef PNR_DIR=$(PNR_DIR) $(1) $(OPENROAD) -exit -no_init -threads 4 \
+	-log $(PNR_DIR)/logs/unit_slacks$(2).log flow/unit_slacks.tcl > /dev/null
+
+unit-slacks: $(PNR_DIR)/final.def
+	@test -s $(SIGNOFF_DIR)/parasitics/SS.spef || { echo "unit-slacks: no sign-off parasitics; run make signoff first"; exit 1; }
+	@$(call expect_failure,$(call unit_slacks,CHECK_CASE=tests/cases/unit_matches_nothing.tcl,_case),$(PNR_DIR)/logs/unit_slacks_case.log,unit monitor matches no flop)
+	@echo "unit-slacks: the bad case failed as it must"
+	@$(call unit_slacks) || { grep '^ERROR' $(PNR_DIR)/logs/unit_slacks.log; exit 1; }
+	@cat $(PNR_DIR)/reports/unit_slacks.txt
+
+# SPARE REPORT
+# Count, area, leakage and reach of the spare cells on the database that
+# SPARE_DB names, with their ties, chains and trees checked, after each bad
+# case has failed with its own message.
+spare_report = $(call layout,scripts/spare_report.tcl,$(PNR_DIR)/logs/$(1).log,$(2))
+spare_case = $(call expect_failure,$(call spare_report,spare_case_$(1),CHECK_CASE=tests/cases/$(1).tcl),$(PNR_DIR)/logs/spare_case_$(1).log,$(2))
+
+spare-report: $(PNR_DIR)/final.def
+	@test -n "$(SPARE_DB)" || { echo "spare-report: SPARE_DB names no database"; exit 1; }
+	@$(call spare_case,spare_output_driving,spare outputs must stay open)
+	@$(call spare_case,spare_input_open,spare inputs must be tied)
+	@$(call spare_case,spare_on_chain,which is not a tie net of cluster)
+	@$(call spare_case,spare_on_clock,is on clock net)
+	@$(call spare_case,unit_matches_nothing,matches no register)
+	@echo "spare-report: 5 bad cases failed as they must"
+	@$(call spare_report,spare_report) > /dev/null || { grep '^ERROR' $(PNR_DIR)/logs/spare_report.log; exit 1; }
+	@cat $(PNR_DIR)/reports/spares.txt
+
 # MUTANT PROOFS
 # Formal proofs that four mutants which survive the testbench change nothing
 # where the ports are defined, each with a bad case that must fail. They take
@@ -582,6 +622,92 @@ signoff-deep: deep-source
 	$(call deep_make,clock-slews) || status=1; \
 	exit $$status
 
+# RELEASE 3.1: SPARE CELLS
+# Release 3.1 is release 3.0's routed database with clusters of spare cells
+# in free sites. The mix stage reads the derivative's synthesized netlist,
+# the place stage puts spares and ties where fill stood, the route stage
+# routes the tie nets in a scratch session that holds every other net, and
+# the finish stage splices those routes into the placed DEF and checks the
+# layout. A fifth make then runs the 1.0 rules on the spares' folder, which
+# keeps the stage name 14_finish and must not rebuild it.
+SPARES_BUILD := $(abspath $(BUILD))/spares
+SPARES_PNR_DIR := $(SPARES_BUILD)/pnr
+SPARES_SCRIPTS := flow/spares/common.tcl flow/spares/settings.tcl $(FLOW_COMMON)
+SPARES_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(SPARES_PNR_DIR)/$(file))
+spares_layout = $(call layout,$(1),$(2),PNR_DIR=$(SPARES_PNR_DIR) NETLIST=$(DEEP_BUILD)/synth/ftc.v \
+	SPARES_BASE=$(DEEP_BUILD)/pnr BUFFER_MACRO=$(DEEP_MACRO))
+spares_make = $(MAKE) --no-print-directory PNR_DIR=$(SPARES_PNR_DIR) SYNTH_DIR=$(DEEP_BUILD)/synth \
+	STAMPS=$(BUILD)/spares/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
+	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" CLOCK_SLEW_TREE=1 \
+	TARGETS_DB=$(SPARES_PNR_DIR)/14_finish.odb SPARE_DB=$(SPARES_PNR_DIR)/14_finish.odb \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_spares SIGNOFF_CONFIG=signoff/ftc_deep_spares.toml \
+	ECO_BASE=none $(SPARES_KEEP) $(1)
+
+# The second make, which has ECO_BASE, runs only the 1.0 rules.
+ifndef ECO_BASE
+.PHONY: spares spares-base spares-picture signoff-spares
+spares-base: deep-source
+	$(call deep_make,final)
+
+$(STAMPS)/spares_mix: spares-base FORCE
+	$(call stamp,$@,$(DEEP_BUILD)/synth/ftc.v flow/spares/mix.tcl $(SPARES_SCRIPTS),)
+
+$(SPARES_PNR_DIR)/reports/spare_mix.tsv: $(STAMPS)/spares_mix
+	@mkdir -p $(SPARES_PNR_DIR)/logs
+	$(call spares_layout,flow/spares/mix.tcl,$(SPARES_PNR_DIR)/logs/spares_mix.log) > /dev/null
+
+$(STAMPS)/spares_place: $(SPARES_PNR_DIR)/reports/spare_mix.tsv FORCE
+	$(call stamp,$@,$< $(DEEP_BUILD)/pnr/14_finish.odb flow/spares/place.tcl $(SPARES_SCRIPTS),)
+
+$(SPARES_PNR_DIR)/spares_placed.def: $(STAMPS)/spares_place
+	$(call spares_layout,flow/spares/place.tcl,$(SPARES_PNR_DIR)/logs/spares_place.log) > /dev/null
+
+$(STAMPS)/spares_route: $(SPARES_PNR_DIR)/spares_placed.def FORCE
+	$(call stamp,$@,$< flow/spares/route.tcl $(SPARES_SCRIPTS),)
+
+$(SPARES_PNR_DIR)/spares_tie_routes.def: $(STAMPS)/spares_route
+	$(call spares_layout,flow/spares/route.tcl,$(SPARES_PNR_DIR)/logs/spares_route.log) > /dev/null
+
+$(STAMPS)/spares_finish: $(SPARES_PNR_DIR)/spares_tie_routes.def FORCE
+	$(call stamp,$@,$(SPARES_PNR_DIR)/spares_placed.def $< flow/spares/finish.tcl $(SPARES_SCRIPTS) \
+		$(foreach file,chains.txt pin_order.csv 6_scan_swap.odb,$(DEEP_BUILD)/pnr/$(file)),)
+
+$(SPARES_PNR_DIR)/14_finish.odb: $(STAMPS)/spares_finish
+	$(call spares_layout,flow/spares/finish.tcl,$(SPARES_PNR_DIR)/logs/spares_finish.log) > /dev/null
+
+# The layout of release 3.1 to GDS.
+spares: $(SPARES_PNR_DIR)/14_finish.odb
+	$(call spares_make,final)
+
+# Any 1.0 target on release 3.1, as make spares-TARGET (spares-views).
+spares-%: spares
+	$(call spares_make,$*)
+
+# A PNG of release 3.1 with a frame round each spare cluster, drawn by
+# KLayout over the routing layers.
+spares-picture: spares
+	@mkdir -p $(abspath $(BUILD))/picture
+	$(PYTHON_EXE) scripts/spares_picture.py --gds $(SPARES_PNR_DIR)/final.gds --def $(SPARES_PNR_DIR)/final.def \
+		--prefix $(SPARES_PREFIX) --png $(abspath $(BUILD))/picture/spares_3_1.png > $(abspath $(BUILD))/picture/spares_3_1.log 2>&1
+	cp $(abspath $(BUILD))/picture/spares_3_1.png runs/spares_3_1.png
+
+# Release 3.1's sign-off and the own checks on its layout, with the spare
+# report and each control unit's worst setup.
+signoff-spares: deep-source
+	@status=0; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	signoff run signoff/ftc_deep_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call spares_make,-k own-checks) || status=1; \
+	$(call spares_make,spare-report) || status=1; \
+	$(call spares_make,port-windows) || status=1; \
+	$(call spares_make,crossing-slacks) || status=1; \
+	$(call spares_make,unit-slacks) || status=1; \
+	$(call spares_make,clock-slews-cases) || status=1; \
+	$(call spares_make,clock-slews) || status=1; \
+	exit $$status
+endif
+SPARES_PREFIX := spare_
+
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
 # the project's own checks with the views and their check, and the port
@@ -601,6 +727,7 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-deep || status=1; \
+	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO, its sign-off, and the own checks on its layout and

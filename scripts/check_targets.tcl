@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/spares/settings.tcl
 
 # REPORTS
 set dir $flow(build)/reports
@@ -10,9 +11,10 @@ if {[info exists ::env(CHECK_CASE)]} {
 set report [expr {$case eq "" ? "$dir/targets.txt" : "$dir/targets_$case.txt"}]
 set hold_report [expr {$case eq "" ? "$dir/hold_buffers.txt" : "$dir/targets_${case}_hold_buffers.txt"}]
 file delete $report $hold_report
-foreach stage {6_scan_swap 14_finish} {
-    if {![file exists [stage_db $stage]]} {
-        fail "[stage_db $stage] is missing"
+set routed_db [expr {[info exists ::env(TARGETS_DB)] ? $::env(TARGETS_DB) : [stage_db 14_finish]}]
+foreach db [list [stage_db 6_scan_swap] $routed_db] {
+    if {![file exists $db]} {
+        fail "$db is missing"
     }
 }
 
@@ -79,9 +81,18 @@ ord::clear
 # The flow's constraints time the hold buffers, as in the repair that placed
 # them. The clock figures come from the sign-off modes, whose port budgets are
 # read against the ideal clock, because they move no clock arrival. Extraction
-# comes last, since a scene defined after it times without wires.
+# comes last, since a scene defined after it times without wires. The routed
+# database is read as in open_corners, but from TARGETS_DB where that is set.
 lassign $flow(corners) slow fast
-open_corners 14_finish
+define_corners $slow $fast
+foreach lib $flow(libs) {
+    read_liberty -corner $slow $lib
+}
+foreach lib $flow(hold_libs) {
+    read_liberty -corner $fast $lib
+}
+read_db $routed_db
+set_dont_use $flow(dont_use)
 apply_case 14_finish
 set_mode flow
 read_constraints_with_tree
@@ -94,17 +105,51 @@ foreach mode {func shift} {
 }
 extract_parasitics -ext_model_file $flow(extraction_rules) -for_timing
 
-# CELLS
+# SPARES
+# Spare cells and their ties are found by name. They stay out of the cells
+# under the SLVT and hold-buffer shares, and a spare flop belongs on no chain.
 set block [ord::get_db_block]
+set spare_names [dict create]
+set spare_cells 0
+set spare_area 0.0
+set spare_slvt 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $spares(prefix)* $name] && ![string match $spares(tie_prefix)* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [is_physical_only $master]} continue
+    dict set spare_names [$inst getName] 1
+    incr spare_cells
+    set spare_area [expr {$spare_area + [cell_area $inst]}]
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr spare_slvt
+    }
+}
+puts "SPARES $spare_cells spare and tie cells, [format %.2f $spare_area] um2"
+
+# Both shares with and without the spares, on one line each.
+proc share_line {name without with} {
+    set line [format "%-34s %10s %s" ${name}_spares $without "without spares, $with with spares"]
+    lappend ::lines $line
+    puts "SHARE $line"
+}
+
+# CELLS
 set tally [cell_tally]
 dict with tally {}
+set share_with_spares [format %.4f [expr {$cells ? double($slvt) / $cells : 0}]]
+set hold_share_with_spares [format %.4f [expr {$area > 0 ? $hold_area / $area : 0}]]
+set cells [expr {$cells - $spare_cells}]
+set area [expr {$area - $spare_area}]
+set slvt [expr {$slvt - $spare_slvt}]
 if {!$cells} {
-    fail "14_finish has no standard cells"
+    fail "$routed_db has no standard cells"
 }
 set share [format %.4f [expr {double($slvt) / $cells}]]
 if {![target slvt_share $share $flow(slvt_limit)]} {
     miss "SLVT cells are $slvt of $cells, over [expr {round(100 * $flow(slvt_limit))}]% of the cells"
 }
+share_line slvt_share $share $share_with_spares
 
 # HOLD BUFFERS
 set_mode flow
@@ -119,6 +164,9 @@ foreach cause {domain_crossing macro_pin scan_path other} {
 }
 puts $channel [format "%-16s %6d %10.2f %6.2f%%" total $hold_count $hold_area [expr {100 * $hold_area / $area}]]
 puts $channel [format "%-16s %6d %10.2f" standard_cells $cells $area]
+if {$spare_cells} {
+    puts $channel [format "%-16s %6d %10.2f" spare_cells $spare_cells $spare_area]
+}
 puts $channel [format "%-16s %6s %10.2f %6.2f%%" budget "" $budget [expr {100 * $flow(hold_budget)}]]
 puts $channel ""
 puts $channel "other, by the port interface or unit of the worst hold path"
@@ -130,6 +178,7 @@ if {![target hold_buffer_area_um2 [format %.2f $hold_area] [format %.2f $budget]
     miss "hold buffers take [format %.2f $hold_area] um2, over [expr {round(100 * $flow(hold_budget))}]% of\
         [format %.2f $area] um2 of standard cells"
 }
+share_line hold_buffer_share [format %.4f [expr {$hold_area / $area}]] $hold_share_with_spares
 
 # CLOCK SINKS
 # Every register, macro clock pin and clock gate that the clock reaches, with
@@ -258,11 +307,17 @@ for {set chain 0} {$chain < $flow(chains)} {incr chain} {
 target chain_faults $chain_faults 0
 
 set off_chain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
-        lappend off_chain [$inst getName]
+        if {[dict exists $spare_names [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend off_chain [$inst getName]
+        }
     }
 }
+puts "SPARES $spare_flops spare flops on no chain, left out of the count"
 if {![target scan_flops_off_chain [llength $off_chain] 0]} {
     miss "[llength $off_chain] scan flops are on no chain, such as [lindex $off_chain 0]"
 }

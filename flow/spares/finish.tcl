@@ -107,6 +107,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_supply_pins
 
+# The marks of release 3.0 come back, and spares and ties are marked too, so
+# that no later repair resizes or removes them.
+set channel [open $dir/spare_dont_touch.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+        fail "dont_touch $kind $name is not in the layout"
+    }
+    $object setDoNotTouch 1
+}
+close $channel
+foreach inst [$block getInsts] {
+    if {[string match $spares(prefix)* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Every tie net carries wire, and nothing but ties and spares is on it.
 foreach net [$block getNets] {
     if {![string match $spares(tie_net_prefix)* [$net getName]]} continue

@@ -16,6 +16,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# DONT TOUCH
+# The DEF that the later stages read keeps no dont_touch marks, so the
+# marked cells and nets of release 3.0 are listed for the finish stage.
+set channel [open $dir/spare_dont_touch.txt w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        puts $channel "inst [$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $channel "net [$net getName]"
+    }
+}
+close $channel
+
 # FREE ROOM
 # Room for a spare is a run of fill cells in a row, away from every macro
 # and its keep-out.
@@ -415,6 +431,9 @@ proc build_cluster {cluster kind unit masters tx ty} {
 
 # GRID
 # Points at the centres of a grid of about spares(grid_pitch) over the core.
+# A point over a macro or its keep-out is dropped: the hold-buffer channels
+# between the macros are narrow, and the unit clusters of the writer and the
+# reader serve that region.
 set clusters {}
 set columns [expr {max(1, round([microns [$core dx]] / $spares(grid_pitch)))}]
 set rows [expr {max(1, round([microns [$core dy]] / $spares(grid_pitch)))}]
@@ -423,6 +442,11 @@ for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
         set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+        set macro [macro_at $x $y]
+        if {$macro ne ""} {
+            puts "SPARES grid point g$column$row at [microns $x] [microns $y] is over $macro and is dropped"
+            continue
+        }
         build_cluster g$column$row grid - [base_cells] $x $y
     }
 }

@@ -44,7 +44,7 @@ set spares(units) {
 set spares(complete) {{NAND2} 2 {NOR2} 2 {INV} 2 {AOI21} 1 {OAI21} 1 {XOR2 XNOR2} 2 {BUF} 1 {SDFH} 2}
 set spares(base_cells) {
     NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1
-    OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
     SDFHx1_ASAP7_75t_R 2
 }
 set spares(tie_cell) TIELOx1_ASAP7_75t_R
@@ -59,8 +59,8 @@ set spares(unit_gates) 4
 set spares(unit_flops) 2
 set spares(flop) SDFHx1_ASAP7_75t_R
 set spares(unit_extra) {
-    writer {XOR2x1_ASAP7_75t_R 2 XNOR2x1_ASAP7_75t_R 2}
-    reader {XOR2x1_ASAP7_75t_R 2 XNOR2x1_ASAP7_75t_R 2 NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2}
+    writer {XOR2x2_ASAP7_75t_R 2 XNOR2x2_ASAP7_75t_R 2}
+    reader {XOR2x2_ASAP7_75t_R 2 XNOR2x2_ASAP7_75t_R 2 NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2}
     egress {NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2}
 }
 
