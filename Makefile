@@ -416,7 +416,8 @@ ECO_SOURCE := $(BUILD)/eco/src
 ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/mutant_proofs.patch
 ECO_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(ECO_BUILD)/pnr/$(file))
-eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_BUILD)/pnr SYNTH_DIR=$(ECO_BUILD)/synth \
+eco_make = $(MAKE) --no-print-directory TARGETS_DIR=$(ECO_BUILD)/targets SCAN_DIR=$(ECO_BUILD)/scan_shift RESET_X_DIR=$(ECO_BUILD)/reset_x \
+	PNR_DIR=$(ECO_BUILD)/pnr SYNTH_DIR=$(ECO_BUILD)/synth \
 	STAMPS=$(BUILD)/eco/stamps RTL_FILES="$(ECO_RTL_FILES)" ECO_BASE=$(PNR_DIR) \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_eco1 $(1)
 
@@ -524,7 +525,8 @@ GRADE_BUILD := $(abspath $(BUILD))/grade
 GRADE_SOURCE := $(BUILD)/grade/src
 GRADE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('grade_1200/design.json'))['files']))")
 GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/mutant_proofs.patch grade_1200/rtl.patch grade_1200/tb.patch
-grade_make = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_BUILD)/pnr SYNTH_DIR=$(GRADE_BUILD)/synth \
+grade_make = $(MAKE) --no-print-directory TARGETS_DIR=$(GRADE_BUILD)/targets SCAN_DIR=$(GRADE_BUILD)/scan_shift RESET_X_DIR=$(GRADE_BUILD)/reset_x \
+	PNR_DIR=$(GRADE_BUILD)/pnr SYNTH_DIR=$(GRADE_BUILD)/synth \
 	STAMPS=$(BUILD)/grade/stamps RTL_FILES="$(GRADE_RTL_FILES)" CCLK_PERIOD=833 \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_1200 SIGNOFF_CONFIG=signoff/ftc_1200.toml ECO_BASE=none $(1)
 
@@ -557,7 +559,7 @@ grade-cases: grade-source
 signoff-grade: grade-source
 	@status=0; \
 	$(call grade_make,final) || status=1; \
-	signoff run signoff/ftc_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/ftc_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-cases || status=1; \
 	$(call grade_make,-k own-checks) || status=1; \
 	$(call grade_make,port-windows) || status=1; \
@@ -579,7 +581,8 @@ DEEP_PATCHES := $(GRADE_PATCHES) deep/rtl.patch deep/tb.patch deep/mutant_proofs
 # the core height on the row grid (plan, section Derivative floorplan).
 DEEP_CORE_SIZE := 196.02 95.85
 DEEP_MACRO := fakeregfile_128x64
-deep_make = $(MAKE) --no-print-directory PNR_DIR=$(DEEP_BUILD)/pnr SYNTH_DIR=$(DEEP_BUILD)/synth \
+deep_make = $(MAKE) --no-print-directory TARGETS_DIR=$(DEEP_BUILD)/targets SCAN_DIR=$(DEEP_BUILD)/scan_shift RESET_X_DIR=$(DEEP_BUILD)/reset_x \
+	PNR_DIR=$(DEEP_BUILD)/pnr SYNTH_DIR=$(DEEP_BUILD)/synth \
 	STAMPS=$(BUILD)/deep/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
 	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep SIGNOFF_CONFIG=signoff/ftc_deep.toml ECO_BASE=none $(1)
@@ -613,7 +616,7 @@ deep-cases: deep-source
 signoff-deep: deep-source
 	@status=0; \
 	$(call deep_make,final) || status=1; \
-	signoff run signoff/ftc_deep.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/ftc_deep.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory deep-cases || status=1; \
 	$(call deep_make,-k own-checks) || status=1; \
 	$(call deep_make,port-windows) || status=1; \
@@ -636,7 +639,8 @@ SPARES_SCRIPTS := flow/spares/common.tcl flow/spares/settings.tcl $(FLOW_COMMON)
 SPARES_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(SPARES_PNR_DIR)/$(file))
 spares_layout = $(call layout,$(1),$(2),PNR_DIR=$(SPARES_PNR_DIR) NETLIST=$(DEEP_BUILD)/synth/ftc.v \
 	SPARES_BASE=$(DEEP_BUILD)/pnr BUFFER_MACRO=$(DEEP_MACRO))
-spares_make = $(MAKE) --no-print-directory PNR_DIR=$(SPARES_PNR_DIR) SYNTH_DIR=$(DEEP_BUILD)/synth \
+spares_make = $(MAKE) --no-print-directory TARGETS_DIR=$(SPARES_BUILD)/targets SCAN_DIR=$(SPARES_BUILD)/scan_shift RESET_X_DIR=$(SPARES_BUILD)/reset_x \
+	PNR_DIR=$(SPARES_PNR_DIR) SYNTH_DIR=$(DEEP_BUILD)/synth \
 	STAMPS=$(BUILD)/spares/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
 	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" CLOCK_SLEW_TREE=1 \
 	TARGETS_DB=$(SPARES_PNR_DIR)/14_finish.odb SPARE_DB=$(SPARES_PNR_DIR)/14_finish.odb \
@@ -696,7 +700,7 @@ spares-picture: spares
 signoff-spares: deep-source
 	@status=0; \
 	$(MAKE) --no-print-directory spares || status=1; \
-	signoff run signoff/ftc_deep_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/ftc_deep_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call spares_make,-k own-checks) || status=1; \
 	$(call spares_make,spare-report) || status=1; \
 	$(call spares_make,port-windows) || status=1; \
@@ -717,24 +721,46 @@ OWN_CHECKS := scan-shift reset-x check-targets check-targets-cases check-views c
 own-checks: $(OWN_CHECKS)
 
 # After a change that moves the main figures, run with SIGNOFF_FLAGS=--record
-# and commit runs/signoff.csv.
+# and commit runs/signoff.csv. The releases run in two streams side by side
+# (SIGNOFF_JOBS=1 runs them one after the other): 1.0 and then 1.1, and 2.0,
+# 3.0 and 3.1, each after the one before. Each release's own checks write
+# their own folders, so the streams share none.
 SIGNOFF_FLAGS ?=
-signoff: final
+SIGNOFF_JOBS ?= 2
+# One whole sign-off takes about half the memory of the machine, so the
+# streams take turns at the sign-off command itself.
+SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
+.PHONY: signoff-first signoff-later signoff-main
+signoff:
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-first signoff-later
+
+signoff-first:
 	@status=0; \
-	signoff run signoff/ftc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-main || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-eco || status=1; \
+	exit $$status
+
+signoff-later:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-grade || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-deep || status=1; \
+	$(MAKE) --no-print-directory -j1 signoff-spares || status=1; \
+	exit $$status
+
+# Release 1.0: the layout to GDS, its sign-off, the own checks and the port
+# windows.
+signoff-main: final
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/ftc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory port-windows || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	$(MAKE) --no-print-directory signoff-deep || status=1; \
-	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO, its sign-off, and the own checks on its layout and
 # its patched RTL.
 signoff-eco: eco
 	@status=0; \
-	signoff run signoff/ftc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/ftc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-cases || status=1; \
 	$(call eco_make,$(ECO_KEEP) -k own-checks) || status=1; \
 	$(call eco_make,$(ECO_KEEP) port-windows) || status=1; \

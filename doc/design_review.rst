@@ -13,7 +13,10 @@ release 2.0, the grade with ``cclk`` at 1.2 GHz, was reviewed in the same
 way and gave cases G1 to G5. G6 is a fault of the testbench that its runs
 at the new clock ratio showed. The plan of release 3.0, the derivative with a
 32-flit buffer, gave cases D1 to D4. D5 and D6 are faults that the
-derivative's runs showed, and D4's count was corrected by its runs.
+derivative's runs showed, and D4's count was corrected by its runs. The
+plan of release 3.1, the spare cells, was reviewed once more and gave four
+cases. They are numbered S1 to S4 in a table of their own below, apart from
+the second review's S1 to S6.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +377,67 @@ derivative's runs showed, and D4's count was corrected by its runs.
        that of release 2.0 on any width. At release 1.0's width the scale is
        1 and the pins do not move.
      - frozen check (ports and pin order) of run ``r21``
+
+Spare cells (release 3.1)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare flops are scan flops on no chain. The targets check fails
+       on any unchained scan flop, so the spares alone would fail it and
+       release 3.1 could not be signed off. The same check counts every cell
+       in the SLVT and hold-buffer shares and reads one fixed database.
+     - medium
+     - The own checks find spares by name, leave them out of the unchained
+       count and of the shares' denominators, state each share with and
+       without them, and read the database as a setting. A scan flop that
+       is not a spare and is on no chain still fails.
+     - the targets check of release 3.1 with its bad case (two flops of
+       chain 5 trade their scan inputs), run ``RUN_SIGNOFF``
+   * - S2
+     - The reader's pointer update has +13.3 ps of setup at SS and the
+       writer's window +28.5 ps. A regular-threshold NAND2 at SS takes
+       about 34 ps, so a fix that adds a gate there fails setup, and a metal
+       fix cannot change the threshold later.
+     - medium
+     - The plan lists each control unit's worst setup at SS. The clusters
+       beside the reader's pointers and the egress control also hold LVT
+       NAND2 and NOR2 of twice the drive, so a fix there replaces gates
+       rather than adds them.
+     - the spare report's mix by cluster and threshold and each unit's worst
+       setup, run ``RUN_SIGNOFF``
+   * - S3
+     - Routing tie nets on a routed database lets the router move
+       neighbours and clock trunks. The frozen ``clock_tree`` item compares
+       cells, places and sinks, not wires, and the worst tree buffer input
+       has 0.5 ps of slew margin, so a moved trunk could fail the clock-slew
+       check while the frozen check passes.
+     - medium
+     - The tie nets are routed on M2 and M3 in a scratch session that holds
+       every other net as special wiring, and spliced into the placed DEF.
+       The frozen table keeps M4 to M7 and their vias, and goals allow no
+       moved, resized or removed cell but fill and no more rerouted nets
+       than tie nets.
+     - the frozen check and the clock slews at every tree pin of release
+       3.1, run ``RUN_SIGNOFF``
+   * - S4
+     - Synthesizing a change and copying whole cones, as the 1.1 ECO did
+       (185 gates, 11 flops), needs many cell types that no spare has. A
+       point is within 20 um of only one to three clusters, so a change to
+       the reader's Gray step needs about 15 XOR2 where one to three are in
+       reach.
+     - high
+     - A fix is a minimal netlist edit that reuses release 3.1's gates and
+       takes spares only for the difference, proved by ``equiv`` against
+       the patched RTL. The mix beside each control unit follows that
+       unit's functions, with more XOR2 and XNOR2 beside the Gray pointers.
+     - the spare report's mix and reach per unit, run ``RUN_SIGNOFF``; the
+       metal-only fix that follows release 3.1

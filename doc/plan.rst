@@ -789,6 +789,237 @@ on the read pointer's update through the 6-bit Gray decode, the distance
 compare and the increment (17 gates), and +7.2 ps of hold at FF. The trace
 writer's window is -72.4 to +28.5 ps, and the ring's early edge is 10.4 ps.
 
+
+Spare cells after release 3.0
+-----------------------------
+
+Release 3.0 carries no spare cells, so any fix to it needs new base layers.
+Release 3.1 adds clusters of spare gates and flops to release 3.0's routed
+database, so that a later fix can be made in metal alone. Its RTL,
+synthesized netlist, function, ports, pin order, outline, the place and
+master of every 3.0 cell, the clock trees and the wiring on M4 to M7 are
+release 3.0's. The configuration ``ftc_deep_spares`` includes release 3.0's
+limits unchanged.
+
+Names
+~~~~~
+
+Spares are named ``spare_CLUSTER_N``, their tie cells ``spare_tie_CLUSTER_N``
+and the tie nets ``spare_tie_net_CLUSTER_N``. Grid clusters are named
+``gCR`` by column and row, and a unit's cluster by the unit (``reader``, or
+``reader_1`` for a second one). Every check and a later fix find spares by
+these names.
+
+Mix
+~~~
+
+A cluster is complete when it holds the base set: two NAND2, two NOR2, two
+inverters, one AOI21, one OAI21, one XOR2, one XNOR2, one buffer and two
+``SDFHx1`` flops, the block's scan type, so that a new register can also be
+stitched into a chain in metal. The gates are the narrowest regular-threshold
+cells that the flow may use (drive x1, and XOR2 and XNOR2 at x2, which are
+narrower than x1 and have no M2 shapes).
+
+Beside each control unit stands a cluster of the base set, two more flops
+and four gates shared out over the functions of that unit's own logic. The
+mix stage counts the cells in the fan-in of the unit's registers in the
+synthesized netlist, back to the nearest register, macro or port, and gives
+the four gates to the most frequent functions (buffers, inverters, ties and
+clock gates aside). A unit cluster so holds at least 16 gates and 4 flops, and each
+grid cluster within 20 um adds 12 gates and 2 flops, for a fix of about 20
+gates and 4 flops (spare review S4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates in the fan-in
+     - Extra gates
+   * - Command transfer
+     - 129
+     - 159
+     - 3 AO32, 1 OA33
+   * - Ring node
+     - 113
+     - 310
+     - AO32, OA332, AO221, AO332
+   * - Counters and snapshot
+     - 421
+     - 526
+     - NOR2, NAND2, OA211, OR2
+   * - Writer's pointers
+     - 57
+     - 145
+     - AO32, XNOR2, AND2, XOR2, and 2 XOR2, 2 XNOR2
+   * - Reader's pointers
+     - 46
+     - 82
+     - AO32, XOR2, NOR2, NAND2, and 2 XOR2, 2 XNOR2, 2 NAND2 and 2 NOR2 in LVT at x2
+   * - Egress control
+     - 6
+     - 19
+     - AND2, AND3, AO21, AO32, and 2 NAND2 and 2 NOR2 in LVT at x2
+
+The units' registers are named by pattern in the flow's spare settings. The
+writer and the reader count their whole unit but the beat data, and the
+egress control its FIFO's fill flags and the advance flag, not the words.
+The Gray pointers get two more XOR2 and two more XNOR2 each, because a
+change to a Gray step needs several of them at once.
+
+Threshold
+~~~~~~~~~
+
+Spares are of the block's regular threshold, except the LVT NAND2 and NOR2
+of twice the drive beside the reader's pointers and the egress control. A
+metal fix cannot change an implant later, and those units have the least
+setup margin at SS (spare review S2). A regular-threshold NAND2 at SS takes about
+34 ps, so a fix on such a path must replace gates with faster ones rather
+than add gates.
+
+Worst setup at SS in ``func`` of each control unit's flops on release 3.0
+(sign-off parasitics of run ``r21``, own check ``unit-slacks``), for paths
+that end at the unit (in) and that start there (out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - In
+     - Out
+     - Worst path
+     - Cells
+   * - Command transfer
+     - +179.8 ps
+     - +150.6 ps
+     - ``u_parser.held_index`` to ``u_counters.cfg_pending``
+     - 8
+   * - Ring node
+     - +202.5 ps
+     - +5,700.9 ps
+     - ``u_counters.snap_drop`` to ``u_ring.ring_out_data`` (crossing bound)
+     - 6
+   * - Counters and snapshot
+     - +93.4 ps
+     - +93.4 ps
+     - ``u_counters.drop_sync.stage2`` to ``u_counters.drop_delta``
+     - 12
+   * - Writer's pointers
+     - +155.9 ps
+     - +155.9 ps
+     - ``u_ingress.wr_gray`` to ``u_ingress.room`` (``fclk``)
+     - 21
+   * - Reader's pointers
+     - +13.3 ps
+     - +13.3 ps
+     - ``u_reader.rd_gray[5]`` to ``u_reader.rd_gray[0]``
+     - 17
+   * - Egress control
+     - +56.6 ps
+     - +107.1 ps
+     - ``egr_ready`` to ``u_egress.filled``, and ``u_egress.filled`` to ``egr_valid``
+     - 5, 2
+
+A fix on the reader's pointer update can add no gate: +13.3 ps is less than
+one NAND2, so it must replace a gate by an LVT one of twice the drive or
+take a gate out. The egress control's input path from ``egr_ready`` has
++56.6 ps, room for about one gate, and the trace writer's window at the
+egress pins is only +28.5 ps wide on its late side, so a fix there should
+also replace rather than add. The other units have 90 ps or more, about
+three gates.
+
+Places
+~~~~~~
+
+Grid points stand at the centres of an 8 by 4 grid over the core, a pitch of
+24.50 by 23.96 um. The eight points over a macro or its keep-out are dropped:
+the channels between the macro pairs are 10.8 um wide and full of hold
+buffers, and the writer's and the reader's clusters serve that region. The
+unit clusters stand at the median of their registers' origins.
+
+Spares go only where fill stood, with every cell of release 3.0 in place. A
+spare's place must leave each of its inputs an M2 track that no routed wire
+covers, and its own M2 shapes (the flop has four) must clear every routed M2
+shape, because the tie routes reach the pins on M2 and nothing else may move.
+Each spare stays within 5 um (Manhattan, cell origin to the cluster's point)
+of its point. Where a cluster does not fit there, the point moves outward in
+steps of one row height to the nearest place where the whole cluster fits,
+and the cluster table gives the old and the new point.
+
+Reach: every register of the six units must have a complete cluster within
+20 um (Manhattan, cell origin to the cluster's point). Where the grid and
+the unit's own cluster leave a register out of reach, the unit gets one more
+cluster of the base set at the median of those registers. The ring node, the
+counters and the reader needed one each.
+
+Ties
+~~~~
+
+Every spare input is tied low by a ``TIELOx1`` of its own cluster, which
+keeps every gate quiet and holds each flop's clock, data, scan enable and
+scan input at 0. A tie drives at most 32 inputs, so a base cluster has one
+tie and a unit cluster two. Outputs stay unconnected. No spare is on a scan
+chain or a clock tree.
+
+The router moves neighbouring wires and clock trunks even on a routed
+database (spare review S3). The tie nets are therefore routed in a scratch
+session in which every other net is held as special wiring, shape for
+shape, on M2 and M3 with the pins reached on M1, and their routes are
+spliced into the placed DEF. Every other net keeps the text of release
+3.0's DEF.
+
+Size
+~~~~
+
+The layout holds 33 clusters: 24 grid clusters, six unit clusters and one
+more each for the ring node, the counters and the reader, whose farthest
+registers the others left out of reach. Eleven clusters moved from their
+points, by 0.8 to 6.8 um, because a flop found no room with clear M2 within
+5 um. There are 481 spares and 39 ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``SDFHx1``
+     - 78
+   * - NAND2 (4 of them LVT ``NAND2x2``)
+     - 72
+   * - NOR2 (4 of them LVT ``NOR2x2``)
+     - 72
+   * - INV
+     - 66
+   * - XOR2, XNOR2
+     - 39, 38
+   * - BUF
+     - 33
+   * - AOI21, OAI21
+     - 33, 33
+   * - AO32, AND2 and others from the units' functions
+     - 17
+   * - ``TIELOx1``
+     - 39
+
+They take 70.5 um2 with their ties, 0.82% of the 8,584 um2 of standard
+cells, under the 1% ceiling. The spare report gives the count by type,
+threshold and cluster, the area, the leakage and the farthest register of
+each unit from a complete cluster, and fails where a rule is broken.
+
+Use by a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on release 3.1 starts as an RTL patch, applied by make to a copy and
+synthesized as the reference for equivalence. The layout change is a
+minimal edit of release 3.1's netlist: it reuses the existing gates, takes
+spares only for the difference, by function and near the logic that it
+changes, and ``equiv`` proves the edited netlist against the patched RTL's
+synthesis. The tie pins that a spare gives up are disconnected, and only the
+changed nets are routed. The fix's frozen table against release 3.1 keeps
+``base_layers``, the same cells in the same places, fill included. A spare
+flop joins a leaf of its clock tree in metal, and the fix's sign-off shows
+the change in skew and slew at that leaf.
+
 Scan
 ----
 
