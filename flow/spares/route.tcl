@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 # The router moves wires near the nets that it routes, clock trunks
 # included, even on a routed database. This scratch session therefore holds
 # every other net as special wiring, shape for shape, so that only the tie
-# nets can be routed. Their wiring is then spliced into the placed DEF. The
-# session reads the DEF, because the held wiring needs the DEF's via names.
+# nets can be routed. The session reads the placed DEF, into which the finish
+# stage then splices their wiring.
 read_lefs
 read_def $flow(build)/spares_placed.def
 set block [ord::get_db_block]
