@@ -6,7 +6,7 @@ set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set added 0
 foreach inst [$block getInsts] {
     if {$added == 6000} break
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set pin [$inst findITerm D]
     set net [$pin getNet]
     set buffer [odb::dbInst_create $block $master case_hold_$added]

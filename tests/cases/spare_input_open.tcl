@@ -12,5 +12,7 @@ foreach inst [$block getInsts] {
 if {$spare eq ""} {
     error "no spare NAND2"
 }
+# The stage marks spares dont_touch, which an edit must lift first.
+$spare setDoNotTouch 0
 [$spare findITerm B] disconnect
 puts "CASE [$spare getName]/B is open"

@@ -27,6 +27,8 @@ if {$flop eq "" || $spare eq ""} {
     error "no flop at position 100 of chain 5 or no spare flop"
 }
 set net [[$flop findITerm SI] getNet]
+# The stage marks spares dont_touch, which an edit must lift first.
+$spare setDoNotTouch 0
 [$spare findITerm SI] disconnect
 [$spare findITerm SI] connect $net
 puts "CASE [$spare getName]/SI joins [$net getName] of chain 5"

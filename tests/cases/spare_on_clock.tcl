@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
 if {$spare eq "" || $net eq "" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     error "no spare flop or no register on a clock net"
 }
+# The stage marks spares dont_touch, which an edit must lift first.
+$spare setDoNotTouch 0
 [$spare findITerm CLK] disconnect
 [$spare findITerm CLK] connect $net
 puts "CASE [$spare getName]/CLK joins clock net [$net getName]"

@@ -19,5 +19,7 @@ foreach inst [$block getInsts] {
 if {$spare eq "" || $net eq "" || $net eq "NULL"} {
     error "no spare inverter or no register with a D net"
 }
+# The stage marks spares dont_touch, which an edit must lift first.
+$spare setDoNotTouch 0
 [$spare findITerm Y] connect $net
 puts "CASE [$spare getName]/Y drives [$net getName]"
