@@ -401,7 +401,7 @@ Spare cells (release 3.1)
        without them, and read the database as a setting. A scan flop that
        is not a spare and is on no chain still fails.
      - the targets check of release 3.1 with its bad case (two flops of
-       chain 5 trade their scan inputs), run ``RUN_SIGNOFF``
+       chain 5 trade their scan inputs), run ``r26``
    * - S2
      - The reader's pointer update has +13.3 ps of setup at SS and the
        writer's window +28.5 ps. A regular-threshold NAND2 at SS takes
@@ -413,7 +413,7 @@ Spare cells (release 3.1)
        NAND2 and NOR2 of twice the drive, so a fix there replaces gates
        rather than adds them.
      - the spare report's mix by cluster and threshold and each unit's worst
-       setup, run ``RUN_SIGNOFF``
+       setup, run ``r26``
    * - S3
      - Routing tie nets on a routed database lets the router move
        neighbours and clock trunks. The frozen ``clock_tree`` item compares
@@ -427,7 +427,7 @@ Spare cells (release 3.1)
        moved, resized or removed cell but fill and no more rerouted nets
        than tie nets.
      - the frozen check and the clock slews at every tree pin of release
-       3.1, run ``RUN_SIGNOFF``
+       3.1, run ``r26``
    * - S4
      - Synthesizing a change and copying whole cones, as the 1.1 ECO did
        (185 gates, 11 flops), needs many cell types that no spare has. A
@@ -439,5 +439,5 @@ Spare cells (release 3.1)
        takes spares only for the difference, proved by ``equiv`` against
        the patched RTL. The mix beside each control unit follows that
        unit's functions, with more XOR2 and XNOR2 beside the Gray pointers.
-     - the spare report's mix and reach per unit, run ``RUN_SIGNOFF``; the
+     - the spare report's mix and reach per unit, run ``r26``; the
        metal-only fix that follows release 3.1

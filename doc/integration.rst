@@ -413,6 +413,39 @@ recovery bound and the reset lengths are those of release 2.0
 (``doc/interface.rst``, section Release 3.0).
 
 
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with 481 spare cells and 39 tie cells in 33
+clusters, placed in free sites of release 3.0's routed layout (plan, section
+Spare cells after release 3.0). The outline, pins, pin order, the place and
+master of every release 3.0 cell, the clock trees and the wiring on M4 to M7
+are release 3.0's. The spares and ties take 70.5 um2, 0.82% of the standard
+cell area, and are named ``spare_*`` in the netlist. ``make spares-views``
+writes the views under ``build/spares/pnr``.
+
+What changed against release 3.0's views, from run ``r26``:
+
+- GDS, DEF and netlist: the spares, their ties and the 39 tie nets, on M1 to
+  M3. Fill gave way under the spares.
+- SPEF: the 39 tie nets.
+- LEF: the same pins and obstructions. Only the order of the pins in the
+  file differs.
+- Liberty: the same arcs. The model writer's tables moved by up to 1.9 ps
+  (the ring inputs' setup constraint at SS), because the first index of its
+  tables moved slightly. The routed design's timing moved by under 0.1 ps,
+  and the view check holds each model to it.
+- The shift-mode constraints hold the spare flops' SE pins at 1 as well, as
+  they hold every scan flop's. The spare flops have no clock, so nothing is
+  timed through them.
+- ``pin_order.csv``: unchanged.
+
+A metal-only fix on release 3.1 keeps the LEF, the pins and the base
+layers, so the chip keeps its floorplan and the block's cells, and takes
+new metal and a new GDS, netlist, SPEF and Liberty models. The spares stand
+in free sites, so they add leakage only.
+
 Build commands
 --------------
 

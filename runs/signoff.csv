@@ -44,6 +44,22 @@ ftc_deep,setup_slack_ns,0.013347
 ftc_deep,synth_cells,50006
 ftc_deep,timed_endpoints,43227
 ftc_deep,wire_length_um,482538
+ftc_deep_spares,bench_cycles_per_flit,4.801
+ftc_deep_spares,bench_drain_cycles_per_flit,4
+ftc_deep_spares,bench_flits_before_refusal,34
+ftc_deep_spares,cell_area_um2,8654.85
+ftc_deep_spares,core_area_um2,18788.5
+ftc_deep_spares,die_area_um2,20068.1
+ftc_deep_spares,excepted_endpoints,244
+ftc_deep_spares,exceptions,26
+ftc_deep_spares,hold_slack_ns,0.007175
+ftc_deep_spares,max_delays_ns,2.25
+ftc_deep_spares,period_ns,0.833
+ftc_deep_spares,power_mw,97.821
+ftc_deep_spares,setup_slack_ns,0.013357
+ftc_deep_spares,synth_cells,50006
+ftc_deep_spares,timed_endpoints,43227
+ftc_deep_spares,wire_length_um,482966
 ftc_eco1,bench_cycles_per_flit,3.999
 ftc_eco1,cell_area_um2,8481.52
 ftc_eco1,core_area_um2,18165.7
