@@ -492,11 +492,22 @@ Makefile has the commands below. Every result is under ``build/``.
        it with the derivative's settings and its results under
        ``build/deep``. ``make deep-mutant-proofs`` runs the mutant proofs on
        its RTL
+   * - ``make spares``, ``make spares-views``, ``make spares-TARGET``
+     - release 3.1: the spare stages on release 3.0's routed database
+       (``build/spares/pnr/final.def``, ``final.v``, ``final.gds``, the
+       cluster table ``reports/spare_clusters.tsv``), and any 1.0 target run
+       on it. ``make spares-spare-report`` gives the spare report with its
+       five bad cases, ``make spares-unit-slacks`` each control unit's worst
+       setup, and ``make spares-picture`` the picture of the clusters
 
-``make signoff`` runs ``make final``, the whole sign-off, then the own checks
-(``make own-checks``: ``scan-shift``, ``reset-x``, ``check-targets``,
-``check-targets-cases``, ``check-views`` and ``check-views-cases``) and the
-port windows. It then does the same for each later release:
+``make signoff`` runs two streams side by side, 1.0 and then 1.1, and 2.0,
+3.0 and 3.1 one after the other (``SIGNOFF_JOBS=1`` runs them all in one
+stream). The streams take turns at the sign-off command, which needs about
+half of the machine's memory. For release 1.0 it runs ``make final``, the
+whole sign-off, then the own checks (``make own-checks``: ``scan-shift``,
+``reset-x``, ``check-targets``, ``check-targets-cases``, ``check-views`` and
+``check-views-cases``) and the port windows. It does the same for each later
+release:
 
 - Release 1.1 (``make signoff-eco``): ``make eco``, the sign-off of
   ``signoff/ftc_eco1.toml``, ``make eco-cases``, and the own checks and port
@@ -508,6 +519,10 @@ port windows. It then does the same for each later release:
 - Release 3.0 (``make signoff-deep``): the same as 2.0 with the depth bad
   case in place of the drain one, and the clock slews held at every tree
   pin.
+- Release 3.1 (``make signoff-spares``): ``make spares``, the sign-off of
+  ``signoff/ftc_deep_spares.toml``, the own checks, the spare report, the
+  port windows, the crossing slacks, the unit slacks and the clock slews at
+  every tree pin with their bad cases.
 
 It fails if any part fails. ``SIGNOFF_FLAGS=--release`` applies the release
 bars.

@@ -220,6 +220,26 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 60,383
      - 8,584
+   * - ``r25_spares_first``
+     - ``d8df76d``
+     - spares on 3.0's routed database, sign-off (40 clusters)
+     - 13.4
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 61,001
+     - 8,669
+   * - ``r26_spares_signoff``
+     - ``eb1e0b5``, ``182e9eb``
+     - spares (33 clusters), sign-off and own checks of 3.1
+     - 13.4
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 60,903
+     - 8,655
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -234,7 +254,7 @@ sign-off's timing checks alone, at 833 ps.
 Open items
 ----------
 
-These items stay open after release 3.0. None of them stands in
+These items stay open after release 3.1. None of them stands in
 ``signoff/pending``.
 
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0 and 3.0. It
@@ -281,3 +301,16 @@ These items stay open after release 3.0. None of them stands in
 - Coverage leaves four lines and three branches unreached in the 1.1 copy
   and after: the writer's step up, the reader's step down, and the ring word
   that is never clocked.
+- Release 3.1 (``r26_spares_signoff``). The writer's farthest register is
+  19.81 um from a complete cluster, 0.19 um inside the 20 um reach. The tie
+  wires add coupling that moves single endpoint slacks by up to 2.6 ps at
+  SS, on paths with large slack. The TT hold of ``shift`` moved by 1.03 ps,
+  because the port budgets' reference register changed when the mean clock
+  arrival moved by 3.6 fs. The port-window and crossing-slack scripts read
+  the constraints before the parasitics, where sign-off reads the
+  parasitics first, so their port figures can differ from sign-off's by up
+  to 0.3 ps (``egr_ready`` 35.6 against 35.9 ps on 3.0); the windows take
+  the smaller figure. The spare finish stage repeats the release finish
+  stage's placement, antenna and router checks in its own lines. Spares are
+  placed only where their inputs keep a free M2 track, a rule of the stage
+  that the router's final check, not the spare report, confirms.
