@@ -38,6 +38,7 @@ FLOW_SETTINGS := BUFFER_MACRO=$(BUFFER_MACRO) CORE_SIZE=$(CORE_SIZE) CCLK_PERIOD
 
 include tools/tools.mk
 
+.PHONY: deep-mutant-width-case
 .PHONY: all ci picture signoff signoff-eco signoff-grade signoff-deep grade-source grade-cases grade-picture grade-mutant-proofs deep-source deep-cases deep-picture deep-mutant-proofs eco-source eco-synth eco eco-cases eco-views eco-picture eco-mutant-proofs views check-views check-views-cases port-windows crossing-slacks clock-slews clock-slews-cases mutant-proofs own-checks scan-shift reset-x check-targets check-targets-cases synth floorplan place cts route gds final ci-flow check-floorplan check-cases equivalence early clean FORCE
 all: place
 
@@ -395,8 +396,9 @@ spare-report: $(PNR_DIR)/final.def
 # MUTANT PROOFS
 # Formal proofs that four mutants which survive the testbench change nothing
 # where the ports are defined, each with a bad case that must fail. They take
-# about an hour on one thread and run outside CI and sign-off. The release
-# 1.1 copy runs its own patched proofs on its own RTL.
+# about an hour on one thread and run outside CI and sign-off. Each job reads
+# its design with port width mismatches as errors. The release 1.1 copy runs
+# its own patched proofs on its own RTL.
 mutant-proofs:
 	tests/cases/mutants/run.sh $(abspath $(BUILD))/mutant_proofs
 
@@ -594,9 +596,15 @@ deep-%: deep-source
 	$(call deep_make,$*)
 
 # The mutant proofs of release 1.1 on the derivative's RTL, with the
-# pointer widths that the deeper buffer forces.
+# pointer widths that the deeper buffer forces, and the three proofs of its
+# survivor 13.
 deep-mutant-proofs: deep-source
 	$(DEEP_SOURCE)/tests/cases/mutants/run.sh $(DEEP_BUILD)/mutant_proofs
+
+# The width check's bad case: the unpatched ingress harness on the
+# derivative's 6-bit pointers must fail at its read.
+deep-mutant-width-case: deep-source
+	tests/cases/mutants/ingress_width_mismatch.sh $(DEEP_SOURCE) $(DEEP_BUILD)/mutant_width_case
 
 # A PNG of the routed release 3.0 layout for the run records.
 deep-picture: deep-source

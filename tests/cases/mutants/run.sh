@@ -8,6 +8,19 @@ rtl=$root/rtl
 passed=0
 failed=0
 
+# JOB SELECTION
+# Names after the work folder pick jobs, so that jobs can run side by side
+# in separate work folders. A name that is no job stops the script.
+shift $(($# > 0 ? 1 : 0))
+selected=" $* "
+known=" $(awk '/^\[tasks\]/ { listed = 1; next } /^\[/ { listed = 0 } listed && NF { print $1 }' "$cases/proofs.sby" | tr '\n' ' ') "
+for job in "$@"; do
+  if [[ "$known" != *" $job "* ]]; then
+    echo "$job: no such job"
+    exit 1
+  fi
+done
+
 mkdir -p "$work"
 cd "$work" || exit 1
 
@@ -51,10 +64,25 @@ fi
 prove() {
   local task=$1 expected=$2 top=$3 defines=$4
   shift 4
+  if [ "$selected" != "  " ] && [[ "$selected" != *" $task "* ]]; then
+    return
+  fi
   rm -rf "$task"
   mkdir -p "$task"
-  yosys -q -l "$task/read.log" -p "read_verilog -lib $cases/gate_cell.v; read_verilog -formal $cases/proof_check.v; read_slang --compat vcs --ignore-assertions $defines -I$cases --top $top $rtl/ftc_clock_gate.sv $rtl/ftc_sync.sv $* ; hierarchy -top $top; proc; flatten; memory_map; opt_clean; write_json $task/gated.json" ||
-    { echo "FAIL $task: the design was not read"; failed=$((failed + 1)); return; }
+
+  # The reader cuts or pads a connection that is wider or narrower than its
+  # port, by default without a warning. A harness left at an older release's
+  # widths would then prove only a part of the design, so both are errors.
+  if ! yosys -q -l "$task/read.log" -p "read_verilog -lib $cases/gate_cell.v; read_verilog -formal $cases/proof_check.v; read_slang --threads 1 --compat vcs --ignore-assertions -Werror=port-width-trunc -Werror=port-width-expand $defines -I$cases --top $top $rtl/ftc_clock_gate.sv $rtl/ftc_sync.sv $* ; hierarchy -top $top; proc; flatten; memory_map; opt_clean; write_json $task/gated.json" > /dev/null 2>&1; then
+    if grep -q 'error: .*\[-Wport-width-' "$task/read.log"; then
+      echo "FAIL $task: a port connection differs in width from its port"
+      grep 'error: .*\[-Wport-width-' "$task/read.log" | sed 's/^/  /'
+    else
+      echo "FAIL $task: the design was not read; see $work/$task/read.log"
+    fi
+    failed=$((failed + 1))
+    return
+  fi
   python3 "$cases/gates_to_enables.py" "$task/gated.json" "$task/design.json" ||
     { echo "FAIL $task: the clock gates were not converted"; failed=$((failed + 1)); return; }
   cp "$cases/proofs.sby" "$task/proofs.sby"
