@@ -230,6 +230,16 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 61,001
      - 8,669
+   * - ``r27_mutant_proofs_width``
+     - ``87c6710``
+     - mutant proofs of 3.0 with the width check, survivor 13
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``r26_spares_signoff``
      - ``eb1e0b5``, ``182e9eb``
      - spares (33 clusters), sign-off and own checks of 3.1
@@ -262,10 +272,13 @@ These items stay open after release 3.1. None of them stands in
   overlaps a core reset, which the interface leaves free. Mutants 23, 27, 92
   and 104 are proved to change nothing at the ports on each copy
   (``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``,
-  ``r23_mutant_proofs_3_0``). The survivor 13 of 3.0, which holds the read
-  enable of macro 0 at 1, shows at no port by the argument and simulations
-  of ``r23``, but these are no proof. The proof harness also takes ports of
-  the wrong width without an error (``r23``).
+  ``r23_mutant_proofs_3_0``, and again with the width check in
+  ``r27_mutant_proofs_width``). The survivor 13 of 3.0, which holds the read
+  enable of macro 0 at 1, is proved to reach no port in ``r27``, by three
+  jobs that meet at the parser's and the dictionary's outputs; two of them
+  are one-cycle induction checks, a method the earlier proofs did not use.
+  A port width mismatch in a proof harness now fails the job's read
+  (``r27``). The proofs of 1.0 to 2.0 were not run again, only their reads.
 - Testbench limits since 1.1. After an ``fclk`` reset alone no flit is
   refused, so a refused count above 0 is checked only after core resets.
   ``egr_ready`` at the fourth edge after a core reset is seen only as
