@@ -230,16 +230,6 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 61,001
      - 8,669
-   * - ``r27_mutant_proofs_width``
-     - ``87c6710``
-     - mutant proofs of 3.0 with the width check, survivor 13
-     -
-     -
-     -
-     -
-     -
-     -
-     -
    * - ``r26_spares_signoff``
      - ``eb1e0b5``, ``182e9eb``
      - spares (33 clusters), sign-off and own checks of 3.1
@@ -250,6 +240,16 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 60,903
      - 8,655
+   * - ``r27_mutant_proofs_width``
+     - ``87c6710``
+     - mutant proofs of 3.0 with the width check, survivor 13
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
