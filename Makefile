@@ -418,7 +418,7 @@ ECO_SOURCE := $(BUILD)/eco/src
 ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/mutant_proofs.patch
 ECO_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(ECO_BUILD)/pnr/$(file))
-eco_make = $(MAKE) --no-print-directory TARGETS_DIR=$(ECO_BUILD)/targets SCAN_DIR=$(ECO_BUILD)/scan_shift RESET_X_DIR=$(ECO_BUILD)/reset_x \
+eco_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(ECO_BUILD)/targets SCAN_DIR=$(ECO_BUILD)/scan_shift RESET_X_DIR=$(ECO_BUILD)/reset_x \
 	PNR_DIR=$(ECO_BUILD)/pnr SYNTH_DIR=$(ECO_BUILD)/synth \
 	STAMPS=$(BUILD)/eco/stamps RTL_FILES="$(ECO_RTL_FILES)" ECO_BASE=$(PNR_DIR) \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_eco1 $(1)
@@ -527,7 +527,7 @@ GRADE_BUILD := $(abspath $(BUILD))/grade
 GRADE_SOURCE := $(BUILD)/grade/src
 GRADE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('grade_1200/design.json'))['files']))")
 GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/mutant_proofs.patch grade_1200/rtl.patch grade_1200/tb.patch
-grade_make = $(MAKE) --no-print-directory TARGETS_DIR=$(GRADE_BUILD)/targets SCAN_DIR=$(GRADE_BUILD)/scan_shift RESET_X_DIR=$(GRADE_BUILD)/reset_x \
+grade_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(GRADE_BUILD)/targets SCAN_DIR=$(GRADE_BUILD)/scan_shift RESET_X_DIR=$(GRADE_BUILD)/reset_x \
 	PNR_DIR=$(GRADE_BUILD)/pnr SYNTH_DIR=$(GRADE_BUILD)/synth \
 	STAMPS=$(BUILD)/grade/stamps RTL_FILES="$(GRADE_RTL_FILES)" CCLK_PERIOD=833 \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_1200 SIGNOFF_CONFIG=signoff/ftc_1200.toml ECO_BASE=none $(1)
@@ -557,12 +557,18 @@ grade-cases: grade-source
 		|| { tail -20 $(GRADE_BUILD)/cases/drain_slow.log; exit 1; }
 	@tail -3 $(GRADE_BUILD)/cases/drain_slow.log
 
-# The grade's sign-off and the own checks on its layout and RTL.
-signoff-grade: grade-source
+# The grade's layout to GDS, as a target of its own so that it can be built
+# beside release 1.1's.
+.PHONY: grade-layout deep-layout
+grade-layout: grade-source
+	$(call grade_make,final)
+
+# The grade's sign-off and the own checks on its layout and RTL. Its frozen
+# check reads release 1.1's final DEF.
+signoff-grade: grade-layout eco
 	@status=0; \
-	$(call grade_make,final) || status=1; \
 	$(SIGNOFF_RUN) signoff/ftc_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-cases || status=1; \
+	$(MAKE) --no-print-directory -j1 grade-cases || status=1; \
 	$(call grade_make,-k own-checks) || status=1; \
 	$(call grade_make,port-windows) || status=1; \
 	$(call grade_make,crossing-slacks) || status=1; \
@@ -583,7 +589,7 @@ DEEP_PATCHES := $(GRADE_PATCHES) deep/rtl.patch deep/tb.patch deep/mutant_proofs
 # the core height on the row grid (plan, section Derivative floorplan).
 DEEP_CORE_SIZE := 196.02 95.85
 DEEP_MACRO := fakeregfile_128x64
-deep_make = $(MAKE) --no-print-directory TARGETS_DIR=$(DEEP_BUILD)/targets SCAN_DIR=$(DEEP_BUILD)/scan_shift RESET_X_DIR=$(DEEP_BUILD)/reset_x \
+deep_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(DEEP_BUILD)/targets SCAN_DIR=$(DEEP_BUILD)/scan_shift RESET_X_DIR=$(DEEP_BUILD)/reset_x \
 	PNR_DIR=$(DEEP_BUILD)/pnr SYNTH_DIR=$(DEEP_BUILD)/synth \
 	STAMPS=$(BUILD)/deep/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
 	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 \
@@ -620,12 +626,15 @@ deep-cases: deep-source
 		|| { tail -20 $(DEEP_BUILD)/cases/depth16.log; exit 1; }
 	@tail -3 $(DEEP_BUILD)/cases/depth16.log
 
-# The derivative's sign-off and the own checks on its layout and RTL.
-signoff-deep: deep-source
+deep-layout: deep-source
+	$(call deep_make,final)
+
+# The derivative's sign-off and the own checks on its layout and RTL. Its
+# frozen check reads release 2.0's final DEF.
+signoff-deep: deep-layout grade-layout
 	@status=0; \
-	$(call deep_make,final) || status=1; \
 	$(SIGNOFF_RUN) signoff/ftc_deep.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory deep-cases || status=1; \
+	$(MAKE) --no-print-directory -j1 deep-cases || status=1; \
 	$(call deep_make,-k own-checks) || status=1; \
 	$(call deep_make,port-windows) || status=1; \
 	$(call deep_make,crossing-slacks) || status=1; \
@@ -647,7 +656,7 @@ SPARES_SCRIPTS := flow/spares/common.tcl flow/spares/settings.tcl $(FLOW_COMMON)
 SPARES_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(SPARES_PNR_DIR)/$(file))
 spares_layout = $(call layout,$(1),$(2),PNR_DIR=$(SPARES_PNR_DIR) NETLIST=$(DEEP_BUILD)/synth/ftc.v \
 	SPARES_BASE=$(DEEP_BUILD)/pnr BUFFER_MACRO=$(DEEP_MACRO))
-spares_make = $(MAKE) --no-print-directory TARGETS_DIR=$(SPARES_BUILD)/targets SCAN_DIR=$(SPARES_BUILD)/scan_shift RESET_X_DIR=$(SPARES_BUILD)/reset_x \
+spares_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(SPARES_BUILD)/targets SCAN_DIR=$(SPARES_BUILD)/scan_shift RESET_X_DIR=$(SPARES_BUILD)/reset_x \
 	PNR_DIR=$(SPARES_PNR_DIR) SYNTH_DIR=$(DEEP_BUILD)/synth \
 	STAMPS=$(BUILD)/spares/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
 	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" CLOCK_SLEW_TREE=1 \
@@ -658,8 +667,7 @@ spares_make = $(MAKE) --no-print-directory TARGETS_DIR=$(SPARES_BUILD)/targets S
 # The second make, which has ECO_BASE, runs only the 1.0 rules.
 ifndef ECO_BASE
 .PHONY: spares spares-base spares-picture signoff-spares
-spares-base: deep-source
-	$(call deep_make,final)
+spares-base: deep-layout
 
 $(STAMPS)/spares_mix: spares-base FORCE
 	$(call stamp,$@,$(DEEP_BUILD)/synth/ftc.v flow/spares/mix.tcl $(SPARES_SCRIPTS),)
@@ -704,10 +712,10 @@ spares-picture: spares
 	cp $(abspath $(BUILD))/picture/spares_3_1.png runs/spares_3_1.png
 
 # Release 3.1's sign-off and the own checks on its layout, with the spare
-# report and each control unit's worst setup.
-signoff-spares: deep-source
+# report and each control unit's worst setup. Its frozen check reads release
+# 3.0's final DEF.
+signoff-spares: spares
 	@status=0; \
-	$(MAKE) --no-print-directory spares || status=1; \
 	$(SIGNOFF_RUN) signoff/ftc_deep_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call spares_make,-k own-checks) || status=1; \
 	$(call spares_make,spare-report) || status=1; \
@@ -729,39 +737,26 @@ OWN_CHECKS := scan-shift reset-x check-targets check-targets-cases check-views c
 own-checks: $(OWN_CHECKS)
 
 # After a change that moves the main figures, run with SIGNOFF_FLAGS=--record
-# and commit runs/signoff.csv. The releases run in two streams side by side
-# (SIGNOFF_JOBS=1 runs them one after the other): 1.0 and then 1.1, and 2.0,
-# 3.0 and 3.1, each after the one before. Each release's own checks write
-# their own folders, so the streams share none.
+# and commit runs/signoff.csv. The releases are built and signed off by one
+# make with SIGNOFF_JOBS jobs (1 runs them one after the other). Each
+# release's sign-off waits for its own layout and for the layout that its
+# frozen check reads, and its own checks write their own folders.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 # One whole sign-off takes about half the memory of the machine, so the
-# streams take turns at the sign-off command itself.
+# jobs take turns at the sign-off command itself.
 SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
-.PHONY: signoff-first signoff-later signoff-main
+.PHONY: signoff-main
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-first signoff-later
-
-signoff-first:
-	@status=0; \
-	$(MAKE) --no-print-directory -j1 signoff-main || status=1; \
-	$(MAKE) --no-print-directory -j1 signoff-eco || status=1; \
-	exit $$status
-
-signoff-later:
-	@status=0; \
-	$(MAKE) --no-print-directory -j1 signoff-grade || status=1; \
-	$(MAKE) --no-print-directory -j1 signoff-deep || status=1; \
-	$(MAKE) --no-print-directory -j1 signoff-spares || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares
 
 # Release 1.0: the layout to GDS, its sign-off, the own checks and the port
 # windows.
 signoff-main: final
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ftc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory port-windows || status=1; \
+	$(MAKE) --no-print-directory -j1 -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -j1 port-windows || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO, its sign-off, and the own checks on its layout and
@@ -769,7 +764,7 @@ signoff-main: final
 signoff-eco: eco
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ftc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-cases || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-cases || status=1; \
 	$(call eco_make,$(ECO_KEEP) -k own-checks) || status=1; \
 	$(call eco_make,$(ECO_KEEP) port-windows) || status=1; \
 	exit $$status
