@@ -500,10 +500,12 @@ Makefile has the commands below. Every result is under ``build/``.
        five bad cases, ``make spares-unit-slacks`` each control unit's worst
        setup, and ``make spares-picture`` the picture of the clusters
 
-``make signoff`` runs two streams side by side, 1.0 and then 1.1, and 2.0,
-3.0 and 3.1 one after the other (``SIGNOFF_JOBS=1`` runs them all in one
-stream). The streams take turns at the sign-off command, which needs about
-half of the machine's memory. For release 1.0 it runs ``make final``, the
+``make signoff`` builds and signs off the five releases in one make with
+two jobs (``SIGNOFF_JOBS=1`` runs one thing at a time). A release's
+sign-off starts once its own layout and the layout that its frozen check
+reads are built: 1.1's for 2.0, 2.0's for 3.0 and 3.0's for 3.1. The jobs
+take turns at the sign-off command, which needs about half of the machine's
+memory. For release 1.0 it runs ``make final``, the
 whole sign-off, then the own checks (``make own-checks``: ``scan-shift``,
 ``reset-x``, ``check-targets``, ``check-targets-cases``, ``check-views`` and
 ``check-views-cases``) and the port windows. It does the same for each later

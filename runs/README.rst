@@ -250,6 +250,26 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r28_release_3_1_streams``
+     - ``8064271``, fresh clone
+     - release run in two streams, failed: 2.0's frozen check before 1.1's layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r29_release_3_1``
+     - ``713f665``, fresh clone
+     - release run: ``make signoff`` with the release bars for 1.0 to 3.1
+     - 13.4
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 60,903
+     - 8,655
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -257,8 +277,10 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 2.0 and 3.0 RTL; none is a flow run.
 ``signoff.csv`` holds the figures of ``r07``, which ``r08``, ``r10``,
 ``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
-``r13`` repeated, under ``ftc_eco1``, and those of ``r16``, which ``r18``
-repeated, under ``ftc_1200``, and those of ``r21``, which ``r24`` repeated, under ``ftc_deep``. In ``r15`` the setup and hold figures are those of the
+``r13`` repeated, under ``ftc_eco1``, those of ``r16``, which ``r18``
+repeated, under ``ftc_1200``, those of ``r21``, which ``r24`` repeated,
+under ``ftc_deep``, and those of ``r26``, which ``r29`` repeated, under
+``ftc_deep_spares``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
 
 Open items
@@ -287,8 +309,8 @@ These items stay open after release 3.1. None of them stands in
   reset is placed from the first accepted flit.
 - Clock slew at SS. In 1.1 the ring status gate drives five clock pins at
   72.6 ps, and in 2.0 five inputs of the tree's buffers reach up to
-  63.5 ps. Our check runs in ``make signoff`` for 2.0 (clock pins) and 3.0
-  (every tree pin) only. The worst tree buffer input of 3.0 is 0.5 ps under
+  63.5 ps. Our check runs in ``make signoff`` for 2.0 (clock pins), 3.0 and
+  3.1 (every tree pin) only. The worst tree buffer input of 3.0 is 0.5 ps under
   the 60 ps limit.
 - Checks at their figure. The drain figure of 2.0 and 3.0 is exactly 4.000,
   and the drain check sees only all-literal and all-hit records. The depth
@@ -326,4 +348,7 @@ These items stay open after release 3.1. None of them stands in
   the smaller figure. The spare finish stage repeats the release finish
   stage's placement, antenna and router checks in its own lines. Spares are
   placed only where their inputs keep a free M2 track, a rule of the stage
-  that the router's final check, not the spare report, confirms.
+  that the router's final check, not the spare report, confirms. The worst
+  setup at SS into the command transfer was 179.8 ps in ``r26`` and
+  179.0 ps in the release run ``r29`` on the same layout; the cause was not
+  found (``r29_release_3_1``).
