@@ -122,4 +122,6 @@ digits of SHA-256):
 
 The CI run from a fresh clone of ``713f665``, with an empty HOME, passed
 ``.ci/run`` (10 passed, 0 failed) in 1,562 s. It exceeds the 20-minute aim
-because it shared the machine's 15 cores with the release run.
+because it shared the machine's 15 cores with the release run. Alone on the
+same machine, a fresh clone of ``ca4f554``, which differs from ``713f665``
+in documents only, passed in 1,272 s, still one minute over the aim.
