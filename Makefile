@@ -728,6 +728,33 @@ signoff-spares: spares
 endif
 SPARES_PREFIX := spare_
 
+# RELEASE 3.2: METAL-ONLY FIX
+# Release 3.2 is release 3.1's routed database with a fix in the ring node
+# made in metal alone. Its RTL and testbench are release 3.0's copies with
+# the patches in eco/metal, synthesized with release 3.0's settings as the
+# equivalence reference. A sixth make runs the 1.0 rules on its folders.
+METAL_BUILD := $(abspath $(BUILD))/metal
+METAL_SOURCE := $(BUILD)/metal/src
+METAL_PNR_DIR := $(METAL_BUILD)/pnr
+METAL_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/metal/design.json'))['files']))" 2> /dev/null)
+METAL_PATCHES := $(DEEP_PATCHES) eco/metal/rtl.patch eco/metal/tb.patch
+METAL_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(METAL_PNR_DIR)/$(file))
+metal_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(METAL_BUILD)/targets SCAN_DIR=$(METAL_BUILD)/scan_shift RESET_X_DIR=$(METAL_BUILD)/reset_x \
+	PNR_DIR=$(METAL_PNR_DIR) SYNTH_DIR=$(METAL_BUILD)/synth \
+	STAMPS=$(BUILD)/metal/stamps RTL_FILES="$(METAL_RTL_FILES)" CCLK_PERIOD=833 \
+	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 \
+	TARGETS_DB=$(METAL_PNR_DIR)/14_finish.odb SPARE_DB=$(METAL_PNR_DIR)/14_finish.odb \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_metal SIGNOFF_CONFIG=signoff/ftc_deep_metal.toml \
+	ECO_BASE=none $(1)
+
+$(eval $(call patched_source,metal,$(METAL_PATCHES)))
+
+ifndef ECO_BASE
+.PHONY: metal-source metal-synth
+metal-synth: metal-source
+	$(call metal_make,synth)
+endif
+
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
 # the project's own checks with the views and their check, and the port
