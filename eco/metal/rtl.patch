@@ -10,7 +10,7 @@ diff -ruN a/rtl/ftc_ring_node.sv b/rtl/ftc_ring_node.sv
    localparam logic [5:0] CONTROL_RESET = 6'h3F;
    localparam logic [23:0] SLOT_MAP0_RESET = 24'hDAC688;
    localparam logic [23:0] SLOT_MAP1_RESET = 24'hDB6DB6;
-@@ -127,10 +127,12 @@
+@@ -127,10 +127,13 @@
  
    assign command_write = write & (offset == COMMAND) & (ring_in_data[0] | ring_in_data[1]);
  
@@ -21,22 +21,33 @@ diff -ruN a/rtl/ftc_ring_node.sv b/rtl/ftc_ring_node.sv
 +  // An owed apply goes first, then a held command, then a new write. A
 +  // write that meets the node's apply, or a transfer left over from a ring
 +  // reset, is held, one deep. The held command waits while the node is
-+  // armed, so that busy falls once, after the held command's transfer.
++  // armed or the core is in reset, so that busy falls once, after the held
++  // command's transfer.
 +  assign own_start = armed & ~core_in_reset_sync & ~in_flight & ~rst;
-+  assign held_start = held & ~armed & ~in_flight & ~rst;
++  assign held_start = held & ~armed & ~core_in_reset_sync & ~in_flight & ~rst;
    assign command = command_write & ~busy & ~own_start;
    assign hold_write = command_write & ~held & ((in_flight & own_transfer) | own_start);
    assign start = command | held_start | own_start;
-@@ -158,14 +160,15 @@
-   // flight, and it is cleared only while the core is in reset too. When the
-   // core has already answered that request, the two toggles chase each other
-   // until the reset ends. Each such request reaches the core with both
+@@ -154,18 +157,20 @@
+     .gclk        (command_clk)
+   );
+ 
+-  // In reset the toggle follows the acknowledge, which ends a request in
+-  // flight, and it is cleared only while the core is in reset too. When the
+-  // core has already answered that request, the two toggles chase each other
+-  // until the reset ends. Each such request reaches the core with both
 -  // command bits at 0 and has no effect.
-+  // command bits at 0 and has no effect. A request left over from the reset
-+  // counts as the node's own, so that a write behind it is held.
++  // In reset the toggle holds, so that a request in flight ends with its own
++  // acknowledge, and it is cleared only while the core is in reset too.
++  // Following the acknowledge instead would send the core new requests whose
++  // answers can still be in the synchronizer when the reset ends, and the
++  // node would take such an answer for its own apply's. A request left over
++  // from the reset counts as the node's own, so that a write behind it is
++  // held.
    always_ff @(posedge command_clk) begin
      if (rst) begin
-       cmd_toggle <= ack_sync & ~core_in_reset_sync;
+-      cmd_toggle <= ack_sync & ~core_in_reset_sync;
++      cmd_toggle <= cmd_toggle & ~core_in_reset_sync;
        cmd_apply <= 1'b0;
        cmd_snapshot <= 1'b0;
        snapshot_taken <= 1'b0;
@@ -45,7 +56,7 @@ diff -ruN a/rtl/ftc_ring_node.sv b/rtl/ftc_ring_node.sv
      end else begin
        cmd_toggle <= ~cmd_toggle;
        cmd_apply <= start_apply;
-@@ -328,4 +331,26 @@
+@@ -328,4 +333,26 @@
    held_behind_own : assert property (@(posedge clk) disable iff (rst || !check_armed)
      held |-> own_transfer);
  
