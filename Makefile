@@ -33,6 +33,16 @@ endif
 ifdef SPARE_DB
 export SPARE_DB
 endif
+# The edit list of a metal-only fix, whose spares the spare report counts as
+# used.
+ifdef SPARE_EDITS
+export SPARE_EDITS
+endif
+# The cluster table of the spare layout, for a release built on it whose own
+# folder has none.
+ifdef SPARE_CLUSTERS
+export SPARE_CLUSTERS
+endif
 FLOW_SETTINGS := BUFFER_MACRO=$(BUFFER_MACRO) CORE_SIZE=$(CORE_SIZE) CCLK_PERIOD=$(CCLK_PERIOD) \
 	TREE_BUFFER_DISTANCE=$(TREE_BUFFER_DISTANCE) MACRO_PAIR_GRID=$(MACRO_PAIR_GRID)
 
@@ -378,7 +388,9 @@ unit-slacks: $(PNR_DIR)/final.def
 # SPARE REPORT
 # Count, area, leakage and reach of the spare cells on the database that
 # SPARE_DB names, with their ties, chains and trees checked, after each bad
-# case has failed with its own message.
+# case has failed with its own message. With SPARE_EDITS the spares that the
+# edit list names count as used, and a sixth case leaves a used spare's
+# output open.
 spare_report = $(call layout,scripts/spare_report.tcl,$(PNR_DIR)/logs/$(1).log,$(2))
 spare_case = $(call expect_failure,$(call spare_report,spare_case_$(1),CHECK_CASE=tests/cases/$(1).tcl),$(PNR_DIR)/logs/spare_case_$(1).log,$(2))
 
@@ -389,7 +401,12 @@ spare-report: $(PNR_DIR)/final.def
 	@$(call spare_case,spare_on_chain,which is not a tie net of cluster)
 	@$(call spare_case,spare_on_clock,is on clock net)
 	@$(call spare_case,unit_matches_nothing,matches no register)
+ifdef SPARE_EDITS
+	@$(call spare_case,spare_used_output_open,is half connected)
+	@echo "spare-report: 6 bad cases failed as they must"
+else
 	@echo "spare-report: 5 bad cases failed as they must"
+endif
 	@$(call spare_report,spare_report) > /dev/null || { grep '^ERROR' $(PNR_DIR)/logs/spare_report.log; exit 1; }
 	@cat $(PNR_DIR)/reports/spares.txt
 
@@ -744,15 +761,87 @@ metal_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(METAL_BUILD)/targets
 	STAMPS=$(BUILD)/metal/stamps RTL_FILES="$(METAL_RTL_FILES)" CCLK_PERIOD=833 \
 	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 \
 	TARGETS_DB=$(METAL_PNR_DIR)/14_finish.odb SPARE_DB=$(METAL_PNR_DIR)/14_finish.odb \
+	SPARE_EDITS=eco/metal/edits.tsv SPARE_CLUSTERS=$(SPARES_PNR_DIR)/reports/spare_clusters.tsv \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_metal SIGNOFF_CONFIG=signoff/ftc_deep_metal.toml \
-	ECO_BASE=none $(1)
+	ECO_BASE=none $(METAL_KEEP) $(1)
 
 $(eval $(call patched_source,metal,$(METAL_PATCHES)))
 
 ifndef ECO_BASE
-.PHONY: metal-source metal-synth
+.PHONY: metal metal-source metal-synth metal-picture signoff-metal
 metal-synth: metal-source
 	$(call metal_make,synth)
+
+$(METAL_BUILD)/synth/ftc.v: metal-synth
+
+# The edit stage applies the committed list of pin connections to release
+# 3.1's database and unroutes the nets that it changes, the route stage
+# routes them on M2 to M4 with every other net held, and the finish stage
+# splices their wiring into the edited DEF and checks the layout. The report
+# stage compares the result with release 3.1, net by net and mask by mask.
+METAL_SCRIPTS := flow/metal/common.tcl flow/spares/settings.tcl $(FLOW_COMMON)
+metal_layout = $(call layout,$(1),$(2),PNR_DIR=$(METAL_PNR_DIR) NETLIST=$(METAL_BUILD)/synth/ftc.v \
+	METAL_BASE=$(SPARES_PNR_DIR) METAL_EDITS=eco/metal/edits.tsv BUFFER_MACRO=$(DEEP_MACRO) $(3))
+
+$(STAMPS)/metal_edit: spares FORCE
+	$(call stamp,$@,$(SPARES_PNR_DIR)/14_finish.odb eco/metal/edits.tsv flow/metal/edit.tcl $(METAL_SCRIPTS),)
+
+$(METAL_PNR_DIR)/metal_edited.def: $(STAMPS)/metal_edit
+	@mkdir -p $(METAL_PNR_DIR)/logs
+	$(call metal_layout,flow/metal/edit.tcl,$(METAL_PNR_DIR)/logs/metal_edit.log) > /dev/null
+
+$(STAMPS)/metal_route: $(METAL_PNR_DIR)/metal_edited.def FORCE
+	$(call stamp,$@,$< $(METAL_PNR_DIR)/metal_nets.txt flow/route_nets.tcl $(FLOW_COMMON),)
+
+$(METAL_PNR_DIR)/metal_routes.def: $(STAMPS)/metal_route
+	$(call metal_layout,flow/route_nets.tcl,$(METAL_PNR_DIR)/logs/metal_route.log,ROUTE_NAME=metal \
+		ROUTE_NET_LIST=$(METAL_PNR_DIR)/metal_nets.txt ROUTE_LAYERS=M2-M4 ROUTE_THREADS=4 \
+		ROUTE_DEF=$(METAL_PNR_DIR)/metal_edited.def ROUTE_OUT=$@) > /dev/null
+
+$(STAMPS)/metal_finish: $(METAL_PNR_DIR)/metal_routes.def FORCE
+	$(call stamp,$@,$(METAL_PNR_DIR)/metal_edited.def $< $(METAL_PNR_DIR)/metal_nets.txt \
+		$(METAL_PNR_DIR)/reports/metal_dont_touch.txt flow/finish.tcl $(FLOW_COMMON) \
+		$(foreach file,chains.txt pin_order.csv 6_scan_swap.odb,$(SPARES_PNR_DIR)/$(file)),)
+
+$(METAL_PNR_DIR)/14_finish.odb: $(STAMPS)/metal_finish
+	$(call metal_layout,flow/finish.tcl,$(METAL_PNR_DIR)/logs/14_finish.log,FINISH_PLACED=$(METAL_PNR_DIR)/metal_edited.def \
+		FINISH_ROUTED=$(METAL_PNR_DIR)/metal_routes.def FINISH_NET_LIST=$(METAL_PNR_DIR)/metal_nets.txt FINISH_FILL=0 \
+		FINISH_DONT_TOUCH=$(METAL_PNR_DIR)/reports/metal_dont_touch.txt FINISH_COPY_FROM=$(SPARES_PNR_DIR)) > /dev/null
+
+$(STAMPS)/metal_report: $(METAL_PNR_DIR)/14_finish.odb FORCE
+	$(call stamp,$@,$< $(SPARES_PNR_DIR)/final.def flow/metal/report.tcl $(METAL_SCRIPTS),)
+
+$(METAL_PNR_DIR)/reports/metal_eco.txt: $(STAMPS)/metal_report
+	$(call metal_layout,flow/metal/report.tcl,$(METAL_PNR_DIR)/logs/metal_report.log) > /dev/null
+	@cat $@
+
+# The layout of release 3.2 to GDS.
+metal: $(METAL_PNR_DIR)/reports/metal_eco.txt
+	$(call metal_make,final)
+
+# Any 1.0 target on release 3.2, as make metal-TARGET (metal-views).
+metal-%: metal
+	$(call metal_make,$*)
+
+# A PNG of the routed release 3.2 layout for the run records.
+metal-picture: metal
+	@mkdir -p $(abspath $(BUILD))/picture
+	BUFFER_MACRO=$(DEEP_MACRO) $(call draw,$(METAL_PNR_DIR)/final.def,routed_3_2)
+
+# Release 3.2's sign-off and the own checks on its layout, with the spare
+# report counting the spares that the edit list uses. Its frozen check reads
+# release 3.1's final DEF.
+signoff-metal: metal spares
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/ftc_deep_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call metal_make,-k own-checks) || status=1; \
+	$(call metal_make,spare-report) || status=1; \
+	$(call metal_make,port-windows) || status=1; \
+	$(call metal_make,crossing-slacks) || status=1; \
+	$(call metal_make,unit-slacks) || status=1; \
+	$(call metal_make,clock-slews-cases) || status=1; \
+	$(call metal_make,clock-slews) || status=1; \
+	exit $$status
 endif
 
 # SIGN-OFF
@@ -775,7 +864,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
 .PHONY: signoff-main
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal
 
 # Release 1.0: the layout to GDS, its sign-off, the own checks and the port
 # windows.

@@ -28,7 +28,9 @@ proc near {a b} {
 }
 
 # CLUSTER TABLE
-set table_file $dir/spare_clusters.tsv
+# A release built on the spare layout reads the table of that layout, as its
+# own folder has none.
+set table_file [expr {[info exists ::env(SPARE_CLUSTERS)] ? $::env(SPARE_CLUSTERS) : "$dir/spare_clusters.tsv"}]
 if {![file exists $table_file]} {
     fail "$table_file is missing"
 }
@@ -84,6 +86,37 @@ if {![dict size $clusters]} {
     fault "$table_file lists no cluster"
 }
 
+# EDIT LIST
+# A metal-only fix lists its pin connections (instance, pin, old net, new net,
+# "-" for no net), and every spare that the list names is used.
+set edits_file ""
+set edits {}
+if {[info exists ::env(SPARE_EDITS)] && $::env(SPARE_EDITS) ne ""} {
+    set edits_file $::env(SPARE_EDITS)
+    if {![file exists $edits_file]} {
+        fail "$edits_file is missing"
+    }
+    set channel [open $edits_file]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    if {[lindex $lines 0] ne [join {instance pin old_net new_net} \t]} {
+        fail "$edits_file: the header is not 'instance pin old_net new_net' separated by tabs"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || "" in $fields} {
+            fail "$edits_file line $number: cannot read '$line'"
+        }
+        lappend edits [concat $number $fields]
+    }
+    if {![llength $edits]} {
+        fail "$edits_file holds no edit"
+    }
+}
+
 # DATABASE
 # Leakage comes from the TT libraries, with the macro's typical view.
 foreach lib $flow(typical_libs) {
@@ -112,6 +145,31 @@ foreach inst [$block getInsts] {
 }
 if {![llength $spare_cells]} {
     fail "$spare_db holds no spare cells ($spares(prefix)*)"
+}
+
+# USED SPARES
+# Pins of the used spares with the net that the list gives each, and inputs
+# of other cells that the list moves onto a tie net.
+set used [dict create]
+set tie_moves [dict create]
+foreach edit $edits {
+    lassign $edit number inst_name pin_name old_net new_net
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fault "$edits_file line $number: $inst_name is not in $spare_db"
+        continue
+    }
+    if {[$inst findITerm $pin_name] eq "NULL"} {
+        fault "$edits_file line $number: $inst_name has no pin $pin_name"
+        continue
+    }
+    if {[string match $spares(tie_prefix)* $inst_name]} {
+        fault "$edits_file line $number: $inst_name is a tie cell, which a fix leaves as it is"
+    } elseif {[string match $spares(prefix)* $inst_name]} {
+        dict set used $inst_name $pin_name $new_net
+    } elseif {[string match $spares(tie_net_prefix)* $new_net]} {
+        dict set tie_moves $inst_name/$pin_name $new_net
+    }
 }
 
 # Cluster of a spare or tie cell, from the name prefix_<cluster>_<n>.
@@ -172,6 +230,54 @@ proc driver_fault {net cluster} {
     return ""
 }
 
+# Loads of a net other than the pins of one cell, output ports included.
+proc other_loads {net inst} {
+    set loads [llength [lmap bterm [$net getBTerms] {
+        expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}
+    }]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getId] != [$inst getId]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# A used spare has every pin on a net, each pin that the list names on the
+# list's net, and a load on its output. Its other inputs stay tied.
+proc check_used_pin {inst iterm cluster} {
+    set name [plain [$inst getName]]
+    set pin_name [[$iterm getMTerm] getName]
+    set pin $name/$pin_name
+    set net [$iterm getNet]
+    set wanted ""
+    if {[dict exists $::used $name $pin_name]} {
+        set wanted [dict get $::used $name $pin_name]
+    }
+    set half ""
+    if {$net eq "NULL"} {
+        set half "$pin is on no net"
+        if {$wanted ni {"" -}} {
+            append half ", not on $wanted as the edit list says"
+        }
+    } elseif {$wanted ne "" && [$net getName] ne $wanted} {
+        set half "$pin is on net [$net getName], not on $wanted as the edit list says"
+    } elseif {[$iterm isOutputSignal] && ![other_loads $net $inst]} {
+        set half "$pin drives net [$net getName], which has no other load"
+    }
+    if {$half ne ""} {
+        fault "used spare $name is half connected: $half"
+    } elseif {$wanted ne ""} {
+        return
+    } elseif {[$iterm isOutputSignal]} {
+        fault "$pin of used spare $name drives net [$net getName], which the edit list does not name"
+    } elseif {[$net getSigType] eq "CLOCK"} {
+        fault "$pin is on clock net [$net getName]"
+    } elseif {[tie_net_of $net] ne $cluster} {
+        fault "$pin is on net [$net getName], which is not a tie net of cluster $cluster and not named by the edit list"
+    }
+}
+
 # SPARES
 set by_master [dict create]
 set by_threshold [dict create R 0 L 0 SL 0]
@@ -195,7 +301,9 @@ foreach inst $spare_cells {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin $name/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal]} {
+        if {[dict exists $used $name]} {
+            check_used_pin $inst $iterm $cluster
+        } elseif {[$iterm isOutputSignal]} {
             if {$net ne "NULL"} {
                 fault "$pin drives net [$net getName]; spare outputs must stay open"
             }
@@ -240,7 +348,8 @@ dict for {cluster names} $unlisted {
 
 # TIE NETS
 # A tie net holds its own tie cell and spare inputs of the same cluster, at
-# most spares(tie_fanout) of them.
+# most spares(tie_fanout) of them, and the inputs that the edit list moves
+# onto it.
 foreach net [$block getNets] {
     if {[string match $spares(tie_net_prefix)* [plain [$net getName]]]} {
         dict set tie_nets [$net getName] $net
@@ -266,7 +375,9 @@ dict for {net_name net} $tie_nets {
         set inst_name [plain [[$iterm getInst] getName]]
         set pin $inst_name/[[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} continue
-        if {[string match $spares(tie_prefix)* $inst_name] || ![string match $spares(prefix)* $inst_name] ||
+        if {[dict exists $tie_moves $pin] && [dict get $tie_moves $pin] eq $net_name} {
+            incr loads
+        } elseif {[string match $spares(tie_prefix)* $inst_name] || ![string match $spares(prefix)* $inst_name] ||
             ![regexp "^$spares(prefix)(.+)_(\[0-9\]+)\$" $inst_name -> cluster] || $cluster ne $owner} {
             fault "tie net $net_name reaches $pin, which is no spare input of cluster $owner"
         } else {
@@ -277,23 +388,21 @@ dict for {net_name net} $tie_nets {
         fault "tie net $net_name reaches port [$bterm getName]"
     }
     if {$loads > $spares(tie_fanout)} {
-        fault "tie net $net_name holds $loads spare inputs, over $spares(tie_fanout)"
+        fault "tie net $net_name holds $loads inputs, over $spares(tie_fanout)"
     }
 }
 
 # COMPLETE CLUSTERS
 # A cluster is complete when each group of spares(complete) has its count.
-set complete {}
-dict for {name cluster} $clusters {
-    if {![llength [dict get $cluster members]]} {
-        fault "cluster $name has no spares"
-    }
+# With an edit list a cluster is counted twice, as built and with the spares
+# that the fix leaves.
+proc missing_of {insts} {
     set functions [dict create]
-    foreach inst [dict get $cluster members] {
+    foreach inst $insts {
         dict incr functions [function_of [[$inst getMaster] getName]]
     }
     set missing {}
-    foreach {group count} $spares(complete) {
+    foreach {group count} $::spares(complete) {
         set found 0
         foreach function $group {
             if {[dict exists $functions $function]} {
@@ -304,50 +413,84 @@ dict for {name cluster} $clusters {
             lappend missing "[join $group /] [expr {$count - $found}]"
         }
     }
+    return $missing
+}
+
+set complete {}
+set complete_left {}
+dict for {name cluster} $clusters {
+    set members [dict get $cluster members]
+    if {![llength $members]} {
+        fault "cluster $name has no spares"
+    }
+    set missing [missing_of $members]
     dict set clusters $name missing $missing
     if {![llength $missing]} {
         lappend complete $name
+    }
+    set left [lmap inst $members { expr {[dict exists $used [plain [$inst getName]]] ? [continue] : $inst} }]
+    set missing [missing_of $left]
+    dict set clusters $name left $left
+    dict set clusters $name missing_left $missing
+    if {![llength $missing]} {
+        lappend complete_left $name
     }
 }
 
 # CONTROL UNITS
 # Distance from each register to the nearest complete cluster's point,
-# Manhattan, from the register's origin.
+# Manhattan, from the register's origin. Each unit gets its register count,
+# its farthest register with distance and cluster, and the number of
+# registers beyond spares(reach_um).
+proc reach_of {registers_by_unit complete} {
+    set reach [dict create]
+    dict for {unit registers} $registers_by_unit {
+        set farthest [list - none -]
+        set far 0
+        foreach inst $registers {
+            lassign [$inst getLocation] x y
+            set best ""
+            set best_cluster -
+            foreach name $complete {
+                set distance [expr {abs([microns $x] - [dict get $::clusters $name x]) +
+                    abs([microns $y] - [dict get $::clusters $name y])}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set best_cluster $name
+                }
+            }
+            if {$best eq "" || $best > $::spares(reach_um)} {
+                incr far
+            }
+            if {$best ne "" && ([lindex $farthest 1] eq "none" || $best > [lindex $farthest 1])} {
+                set farthest [list [plain [$inst getName]] $best $best_cluster]
+            }
+        }
+        lassign $farthest register distance cluster
+        if {$distance ne "none"} {
+            set distance [format %.2f $distance]
+        }
+        dict set reach $unit [list [llength $registers] $register $distance $cluster $far]
+    }
+    return $reach
+}
+
 if {![llength $complete]} {
     fault "no cluster is complete"
 }
-set reach [dict create]
-dict for {unit registers} [unit_registers $block] {
-    set farthest [list - none -]
-    set far 0
-    foreach inst $registers {
-        lassign [$inst getLocation] x y
-        set best ""
-        set best_cluster -
-        foreach name $complete {
-            set distance [expr {abs([microns $x] - [dict get $clusters $name x]) +
-                abs([microns $y] - [dict get $clusters $name y])}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set best_cluster $name
-            }
-        }
-        if {$best eq "" || $best > $spares(reach_um)} {
-            incr far
-        }
-        if {$best ne "" && ([lindex $farthest 1] eq "none" || $best > [lindex $farthest 1])} {
-            set farthest [list [plain [$inst getName]] $best $best_cluster]
-        }
-    }
-    lassign $farthest register distance cluster
-    if {$distance ne "none"} {
-        set distance [format %.2f $distance]
-    }
-    dict set reach $unit [list [llength $registers] $register $distance $cluster]
+set registers_by_unit [unit_registers $block]
+set reach [reach_of $registers_by_unit $complete]
+dict for {unit figures} $reach {
+    lassign $figures count register distance cluster far
     if {$far && $distance ne "none"} {
         fault "$far registers of $unit have no complete cluster within $spares(reach_um) um,\
             the farthest $register at $distance um"
     }
+}
+
+# A fix uses spares up, so the reach over the spares left is reported only.
+if {$edits_file ne ""} {
+    set reach_left [reach_of $registers_by_unit $complete_left]
 }
 
 # AREA SHARE
@@ -384,8 +527,19 @@ proc leakage_of {insts} {
 }
 
 # REPORT
+proc put_reach {out reach} {
+    puts $out [format "%-10s %9s %10s %-9s %s" unit registers farthest cluster register]
+    dict for {unit figures} $reach {
+        lassign $figures count register distance cluster
+        puts $out [format "%-10s %9d %10s %-9s %s" $unit $count $distance $cluster $register]
+    }
+}
+
 set out [open $report w]
 puts $out "spares in $spare_db, clusters from $table_file"
+if {$edits_file ne ""} {
+    puts $out "spares used by the edit list $edits_file"
+}
 puts $out ""
 puts $out [format "%-24s %6s %10s %12s" master count area_um2 leakage_nW]
 foreach master [lsort -dictionary [dict keys $by_master]] {
@@ -412,6 +566,58 @@ dict for {name cluster} $clusters {
     }
 }
 puts $out ""
+
+# Spares used and left
+if {$edits_file ne ""} {
+    puts $out [format "%-24s %-24s %-10s %s" "used spare" master cluster output]
+    dict for {name pins} $used {
+        set inst [$block findInst $name]
+        set outputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]}
+        }]
+        set cluster -
+        regexp "^$spares(prefix)(.+)_\[0-9\]+\$" $name -> cluster
+        puts $out [format "%-24s %-24s %-10s %s" $name [[$inst getMaster] getName] $cluster \
+            [expr {[llength $outputs] ? [join $outputs ,] : "-"}]]
+    }
+    if {[dict size $tie_moves]} {
+        puts $out ""
+        puts $out [format "%-24s %s" "input moved" "tie net"]
+        dict for {pin net} $tie_moves {
+            puts $out [format "%-24s %s" $pin $net]
+        }
+    }
+    puts $out ""
+    puts $out [format "%-24s %6s %6s %6s" master count used left]
+    foreach master [lsort -dictionary [dict keys $by_master]] {
+        set count [dict get $by_master $master]
+        set taken 0
+        foreach name [dict keys $used] {
+            if {[[[$block findInst $name] getMaster] getName] eq $master} {
+                incr taken
+            }
+        }
+        puts $out [format "%-24s %6d %6d %6d" $master $count $taken [expr {$count - $taken}]]
+    }
+    puts $out [format "%-24s %6d %6d %6d" total [llength $spare_cells] [dict size $used] \
+        [expr {[llength $spare_cells] - [dict size $used]}]]
+    puts $out ""
+    puts $out [format "%-10s %6s %6s %6s %s" cluster spares used left complete]
+    dict for {name cluster} $clusters {
+        set members [llength [dict get $cluster members]]
+        set left [llength [dict get $cluster left]]
+        if {$left == $members} continue
+        set missing [dict get $cluster missing_left]
+        puts $out [format "%-10s %6d %6d %6d %s" $name $members [expr {$members - $left}] $left \
+            [expr {[llength $missing] ? "no" : "yes"}]]
+        if {[llength $missing]} {
+            puts $out "           short of [join $missing {, }]"
+        }
+    }
+    puts $out "[llength $complete_left] of [dict size $clusters] clusters complete with the spares left"
+    puts $out ""
+}
+
 puts $out "leakage at TT (0.7 V, 25 C) from the power report"
 puts $out [format "%-24s %6s %10s %12s" "" count area_um2 leakage_nW]
 puts $out [format "%-24s %6d %10.3f %12.3f" spares [llength $spare_cells] $spare_area [leakage_of $spare_cells]]
@@ -421,13 +627,17 @@ puts $out [format "%-24s %6d %10.3f %12.3f" total [expr {[llength $spare_cells] 
 puts $out [format "%-24s %6s %10.3f" "other standard cells" "" $other_area]
 puts $out [format "%-24s %6s %10.4f %12s" "area share" "" $share "<=$spares(area_ceiling)"]
 puts $out ""
-puts $out [format "%-10s %9s %10s %-9s %s" unit registers farthest cluster register]
-dict for {unit figures} $reach {
-    lassign $figures count register distance cluster
-    puts $out [format "%-10s %9d %10s %-9s %s" $unit $count $distance $cluster $register]
+if {$edits_file ne ""} {
+    puts $out "reach over the clusters as built"
 }
+put_reach $out $reach
 puts $out [format "%-10s %9s %10s" "" "" "<=$spares(reach_um)"]
 puts $out ""
+if {$edits_file ne ""} {
+    puts $out "reach over the spares left, not checked"
+    put_reach $out $reach_left
+    puts $out ""
+}
 puts $out "[llength $faults] faults"
 foreach message $faults {
     puts $out "  $message"
@@ -436,6 +646,10 @@ close $out
 
 puts [format "SPARES %d spares and %d tie cells in %d clusters, %d complete, area share %.4f" \
     [llength $spare_cells] [llength $tie_cells] [dict size $clusters] [llength $complete] $share]
+if {$edits_file ne ""} {
+    puts [format "SPARES %d used by %s, %d clusters complete with the spares left" \
+        [dict size $used] $edits_file [llength $complete_left]]
+}
 if {[llength $faults]} {
     fail "[llength $faults] spare faults, see $report"
 }
