@@ -647,15 +647,21 @@ signoff-deep: deep-layout grade-layout
 # in free sites. The mix stage reads the derivative's synthesized netlist,
 # the place stage puts spares and ties where fill stood, the route stage
 # routes the tie nets in a scratch session that holds every other net, and
-# the finish stage splices those routes into the placed DEF and checks the
-# layout. A fifth make then runs the 1.0 rules on the spares' folder, which
-# keeps the stage name 14_finish and must not rebuild it.
+# the release finish stage, with the settings below, splices those routes
+# into the placed DEF and checks the layout. A fifth make then runs the 1.0
+# rules on the spares' folder, which keeps the stage name 14_finish and must
+# not rebuild it.
 SPARES_BUILD := $(abspath $(BUILD))/spares
 SPARES_PNR_DIR := $(SPARES_BUILD)/pnr
 SPARES_SCRIPTS := flow/spares/common.tcl flow/spares/settings.tcl $(FLOW_COMMON)
 SPARES_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(SPARES_PNR_DIR)/$(file))
 spares_layout = $(call layout,$(1),$(2),PNR_DIR=$(SPARES_PNR_DIR) NETLIST=$(DEEP_BUILD)/synth/ftc.v \
-	SPARES_BASE=$(DEEP_BUILD)/pnr BUFFER_MACRO=$(DEEP_MACRO))
+	SPARES_BASE=$(DEEP_BUILD)/pnr BUFFER_MACRO=$(DEEP_MACRO) $(3))
+# The fill stands already, and the tie nets must reach the spares alone.
+SPARES_FINISH = FINISH_PLACED=$(SPARES_PNR_DIR)/spares_placed.def FINISH_ROUTED=$(SPARES_PNR_DIR)/spares_tie_routes.def \
+	FINISH_NETS="spare_tie_net_*" FINISH_TIE_PREFIX=spare_tie_net_ FINISH_FILL=0 \
+	FINISH_DONT_TOUCH=$(SPARES_PNR_DIR)/reports/spare_dont_touch.txt FINISH_DONT_TOUCH_PREFIX=$(SPARES_PREFIX) \
+	FINISH_COPY_FROM=$(DEEP_BUILD)/pnr
 spares_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(SPARES_BUILD)/targets SCAN_DIR=$(SPARES_BUILD)/scan_shift RESET_X_DIR=$(SPARES_BUILD)/reset_x \
 	PNR_DIR=$(SPARES_PNR_DIR) SYNTH_DIR=$(DEEP_BUILD)/synth \
 	STAMPS=$(BUILD)/spares/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
@@ -689,11 +695,11 @@ $(SPARES_PNR_DIR)/spares_tie_routes.def: $(STAMPS)/spares_route
 	$(call spares_layout,flow/spares/route.tcl,$(SPARES_PNR_DIR)/logs/spares_route.log) > /dev/null
 
 $(STAMPS)/spares_finish: $(SPARES_PNR_DIR)/spares_tie_routes.def FORCE
-	$(call stamp,$@,$(SPARES_PNR_DIR)/spares_placed.def $< flow/spares/finish.tcl $(SPARES_SCRIPTS) \
-		$(foreach file,chains.txt pin_order.csv 6_scan_swap.odb,$(DEEP_BUILD)/pnr/$(file)),)
+	$(call stamp,$@,$(SPARES_PNR_DIR)/spares_placed.def $< flow/finish.tcl $(FLOW_COMMON) \
+		$(foreach file,chains.txt pin_order.csv 6_scan_swap.odb,$(DEEP_BUILD)/pnr/$(file)),$(SPARES_FINISH))
 
 $(SPARES_PNR_DIR)/14_finish.odb: $(STAMPS)/spares_finish
-	$(call spares_layout,flow/spares/finish.tcl,$(SPARES_PNR_DIR)/logs/spares_finish.log) > /dev/null
+	$(call spares_layout,flow/finish.tcl,$(SPARES_PNR_DIR)/logs/spares_finish.log,$(SPARES_FINISH)) > /dev/null
 
 # The layout of release 3.1 to GDS.
 spares: $(SPARES_PNR_DIR)/14_finish.odb
