@@ -6,12 +6,26 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+echo "load at start: $(cut -d ' ' -f 1-3 /proc/loadavg)"
 
-step() {
+# Runs a command and prints its wall and CPU time (user and system, with its
+# children) in seconds.
+timed() {
+    local TIMEFORMAT='%0R %0U %0S'
+    local figures
+    figures=$(mktemp)
+    local status=0
+    { time "$@" 2>&3; } 3>&2 2> "$figures" || status=$?
+    read -r wall user system < "$figures"
+    rm -f "$figures"
+    echo "time: $wall s wall, $((user + system)) s CPU"
+    return "$status"
+}
+
+count() {
     local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
+    local status=$2
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name: pass"
     else
@@ -19,6 +33,15 @@ step() {
         failures+=("$name")
         echo "--- $name: FAIL"
     fi
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local status=0
+    timed "$@" || status=$?
+    count "$name" "$status"
 }
 
 signoff_step() {
@@ -29,46 +52,66 @@ signoff_step() {
     local verdict
     verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$out/report.json" 2>/dev/null)
     echo "verdict: ${verdict:-none}"
+    python3 - "$out/report.json" <<'END' 2>/dev/null
+import json, sys
+report = json.load(open(sys.argv[1]))
+checks = ", ".join(f"{name} {check['seconds']:.0f}" for name, check in report["checks"].items())
+simulation = report["figures"].get("rtl_simulation_s")
+print(f"check times: {checks} s" + (f"; simulation {simulation:.0f} s" if simulation else ""))
+END
     case "$verdict" in
         PASS|PARTIAL|OPEN) return 0 ;;
         *) return 1 ;;
     esac
 }
 
-# A check started in the background: its log, and its status.
-wait_for() {
-    local pid=$1
-    local log=$2
+# A step started in the background writes its own log, with its time, and
+# is reported when it ends.
+# Arguments: the log, then the command.
+start() {
+    local log=$1
+    shift
+    timed "$@" > "$log" 2>&1 &
+}
+
+# Arguments: the step name, the process and its log.
+finish() {
     local status=0
-    wait "$pid" || status=$?
-    cat "$log"
-    return "$status"
+    echo "=== $1"
+    wait "$2" || status=$?
+    cat "$3"
+    count "$1" "$status"
 }
 
 # FUNCTION
 step "function (lock, design, bench, coverage, mutants)" \
     signoff_step signoff/ftc.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 
-# FUNCTION OF RELEASES 1.1, 2.0 AND 3.0
+# FUNCTION OF RELEASES 1.1, 2.0, 3.0 AND 3.2
 # The patched copies of the RTL and testbench, each with its own
-# configuration; every run of 2.0 and 3.0 is at 833 ps. The three checks run
-# side by side on four threads each, and are reported in order.
+# configuration; every run of 2.0, 3.0 and 3.2 is at 833 ps. The four checks
+# run side by side on four threads each, and are reported in order.
 step "release 1.1 patches apply" make eco-source
 step "release 2.0 patches apply" make grade-source
 step "release 3.0 patches apply" make deep-source
+step "release 3.2 patches apply" make metal-source
 mkdir -p build/ci
-signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 4 \
-    > build/ci/function_eco1.log 2>&1 &
+start build/ci/function_eco1.log \
+    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 4
 eco1=$!
-signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only lock,design,bench,coverage,mutants -j 4 \
-    > build/ci/function_1200.log 2>&1 &
+start build/ci/function_1200.log \
+    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only lock,design,bench,coverage,mutants -j 4
 grade=$!
-signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only lock,design,bench,coverage,mutants -j 4 \
-    > build/ci/function_deep.log 2>&1 &
+start build/ci/function_deep.log \
+    signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only lock,design,bench,coverage,mutants -j 4
 deep=$!
-step "release 1.1 function (lock, design, bench, coverage, mutants)" wait_for $eco1 build/ci/function_eco1.log
-step "release 2.0 function (lock, design, bench, coverage, mutants)" wait_for $grade build/ci/function_1200.log
-step "release 3.0 function (lock, design, bench, coverage, mutants)" wait_for $deep build/ci/function_deep.log
+start build/ci/function_metal.log \
+    signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only lock,design,bench,coverage,mutants -j 4
+metal=$!
+finish "release 1.1 function (lock, design, bench, coverage, mutants)" $eco1 build/ci/function_eco1.log
+finish "release 2.0 function (lock, design, bench, coverage, mutants)" $grade build/ci/function_1200.log
+finish "release 3.0 function (lock, design, bench, coverage, mutants)" $deep build/ci/function_deep.log
+finish "release 3.2 function (lock, design, bench, coverage, mutants)" $metal build/ci/function_metal.log
 
 # FLOW THROUGH PLACEMENT
 step "flow through placement, with its checks" make ci-flow
@@ -76,8 +119,9 @@ step "equivalence of the placed netlist with the RTL" make equivalence
 step "early sign-off on the placed design" \
     signoff_step signoff/ftc.toml build/signoff/ci-early --early build/pnr/placed.def -j 8
 
+echo "load at end: $(cut -d ' ' -f 1-3 /proc/loadavg)"
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
