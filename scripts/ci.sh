@@ -83,41 +83,50 @@ finish() {
     count "$1" "$status"
 }
 
-# FUNCTION
-step "function (lock, design, bench, coverage, mutants)" \
-    signoff_step signoff/ftc.toml build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
-
-# FUNCTION OF RELEASES 1.1, 2.0, 3.0 AND 3.2
-# The patched copies of the RTL and testbench, each with its own
-# configuration; every run of 2.0, 3.0 and 3.2 is at 833 ps. The four checks
-# run side by side on four threads each, and are reported in order.
+# FUNCTION OF RELEASES 1.0, 1.1, 2.0, 3.0 AND 3.2
+# Release 1.0's sources, and the patched copies of the RTL and testbench for
+# the others, each with its own configuration; every run of 2.0, 3.0 and 3.2
+# is at 833 ps. The five runs go side by side on two threads each from the
+# start, beside the flow below, and are reported in order when they end.
 step "release 1.1 patches apply" make eco-source
 step "release 2.0 patches apply" make grade-source
 step "release 3.0 patches apply" make deep-source
 step "release 3.2 patches apply" make metal-source
 mkdir -p build/ci
+function_checks=lock,design,bench,coverage,mutants
+start build/ci/function.log \
+    signoff_step signoff/ftc.toml build/signoff/ci-function --only $function_checks -j 2
+main=$!
 start build/ci/function_eco1.log \
-    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only lock,design,bench,coverage,mutants -j 4
+    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only $function_checks -j 2
 eco1=$!
 start build/ci/function_1200.log \
-    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only lock,design,bench,coverage,mutants -j 4
+    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only $function_checks -j 2
 grade=$!
 start build/ci/function_deep.log \
-    signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only lock,design,bench,coverage,mutants -j 4
+    signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only $function_checks -j 2
 deep=$!
 start build/ci/function_metal.log \
-    signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only lock,design,bench,coverage,mutants -j 4
+    signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only $function_checks -j 2
 metal=$!
+
+# FLOW THROUGH PLACEMENT
+# The early sign-off is the longest step, and its timing runs on one thread
+# per mode and corner, so it starts as soon as the placed design exists. The
+# flow's own checks and the equivalence proof run beside it on four threads.
+step "flow through placement" make "$PWD/build/pnr/placed.def"
+start build/ci/early.log \
+    signoff_step signoff/ftc.toml build/signoff/ci-early --early build/pnr/placed.def -j 6
+early=$!
+step "checks of the placed design, with their bad cases" make THREADS=4 ci-flow
+step "equivalence of the placed netlist with the RTL" make THREADS=4 equivalence
+
+finish "function (lock, design, bench, coverage, mutants)" $main build/ci/function.log
 finish "release 1.1 function (lock, design, bench, coverage, mutants)" $eco1 build/ci/function_eco1.log
 finish "release 2.0 function (lock, design, bench, coverage, mutants)" $grade build/ci/function_1200.log
 finish "release 3.0 function (lock, design, bench, coverage, mutants)" $deep build/ci/function_deep.log
 finish "release 3.2 function (lock, design, bench, coverage, mutants)" $metal build/ci/function_metal.log
-
-# FLOW THROUGH PLACEMENT
-step "flow through placement, with its checks" make ci-flow
-step "equivalence of the placed netlist with the RTL" make equivalence
-step "early sign-off on the placed design" \
-    signoff_step signoff/ftc.toml build/signoff/ci-early --early build/pnr/placed.def -j 8
+finish "early sign-off on the placed design" $early build/ci/early.log
 
 echo "load at end: $(cut -d ' ' -f 1-3 /proc/loadavg)"
 for name in "${failures[@]}"; do
