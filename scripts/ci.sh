@@ -86,8 +86,10 @@ finish() {
 # FUNCTION OF RELEASES 1.0, 1.1, 2.0, 3.0 AND 3.2
 # Release 1.0's sources, and the patched copies of the RTL and testbench for
 # the others, each with its own configuration; every run of 2.0, 3.0 and 3.2
-# is at 833 ps. The five runs go side by side on two threads each from the
-# start, beside the flow below, and are reported in order when they end.
+# is at 833 ps. The five runs go side by side on three threads each from the
+# start, beside the flow below, and are reported in order when they end. A
+# run keeps about two of its threads busy on average, so the five and the
+# flow together stay near the 15 cores.
 step "release 1.1 patches apply" make eco-source
 step "release 2.0 patches apply" make grade-source
 step "release 3.0 patches apply" make deep-source
@@ -95,19 +97,19 @@ step "release 3.2 patches apply" make metal-source
 mkdir -p build/ci
 function_checks=lock,design,bench,coverage,mutants
 start build/ci/function.log \
-    signoff_step signoff/ftc.toml build/signoff/ci-function --only $function_checks -j 2
+    signoff_step signoff/ftc.toml build/signoff/ci-function --only $function_checks -j 3
 main=$!
 start build/ci/function_eco1.log \
-    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only $function_checks -j 2
+    signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only $function_checks -j 3
 eco1=$!
 start build/ci/function_1200.log \
-    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only $function_checks -j 2
+    signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only $function_checks -j 3
 grade=$!
 start build/ci/function_deep.log \
-    signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only $function_checks -j 2
+    signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only $function_checks -j 3
 deep=$!
 start build/ci/function_metal.log \
-    signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only $function_checks -j 2
+    signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only $function_checks -j 3
 metal=$!
 
 # FLOW THROUGH PLACEMENT
