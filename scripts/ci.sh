@@ -44,11 +44,12 @@ step() {
     count "$name" "$status"
 }
 
+# A sign-off run; niceness, where the caller sets it, lowers its priority.
 signoff_step() {
     local config=$1
     local out=$2
     shift 2
-    signoff run "$config" "$@" --out "$out" | tail -25
+    nice -n "${niceness:-0}" signoff run "$config" "$@" --out "$out" | tail -25
     local verdict
     verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$out/report.json" 2>/dev/null)
     echo "verdict: ${verdict:-none}"
@@ -89,26 +90,28 @@ finish() {
 # is at 833 ps. The five runs go side by side on three threads each from the
 # start, beside the flow below, and are reported in order when they end. A
 # run keeps about two of its threads busy on average, so the five and the
-# flow together stay near the 15 cores.
+# flow together stay near the 15 cores. The runs are niced, so that the
+# early sign-off's timing below, which decides the total, gets a core first
+# where other work shares the machine.
 step "release 1.1 patches apply" make eco-source
 step "release 2.0 patches apply" make grade-source
 step "release 3.0 patches apply" make deep-source
 step "release 3.2 patches apply" make metal-source
 mkdir -p build/ci
 function_checks=lock,design,bench,coverage,mutants
-start build/ci/function.log \
+niceness=5 start build/ci/function.log \
     signoff_step signoff/ftc.toml build/signoff/ci-function --only $function_checks -j 3
 main=$!
-start build/ci/function_eco1.log \
+niceness=5 start build/ci/function_eco1.log \
     signoff_step signoff/ftc_eco1.toml build/signoff/ci-function-eco1 --only $function_checks -j 3
 eco1=$!
-start build/ci/function_1200.log \
+niceness=5 start build/ci/function_1200.log \
     signoff_step signoff/ftc_1200.toml build/signoff/ci-function-1200 --only $function_checks -j 3
 grade=$!
-start build/ci/function_deep.log \
+niceness=5 start build/ci/function_deep.log \
     signoff_step signoff/ftc_deep.toml build/signoff/ci-function-deep --only $function_checks -j 3
 deep=$!
-start build/ci/function_metal.log \
+niceness=5 start build/ci/function_metal.log \
     signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only $function_checks -j 3
 metal=$!
 
