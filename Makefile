@@ -705,11 +705,15 @@ $(STAMPS)/spares_place: $(SPARES_PNR_DIR)/reports/spare_mix.tsv FORCE
 $(SPARES_PNR_DIR)/spares_placed.def: $(STAMPS)/spares_place
 	$(call spares_layout,flow/spares/place.tcl,$(SPARES_PNR_DIR)/logs/spares_place.log) > /dev/null
 
+# The tie nets stay on M2 and M3.
+SPARES_ROUTE = ROUTE_NAME=spares ROUTE_NETS="$(SPARES_PREFIX)tie_net_*" ROUTE_LAYERS=M2-M3 ROUTE_THREADS=4 \
+	ROUTE_DEF=$(SPARES_PNR_DIR)/spares_placed.def ROUTE_OUT=$(SPARES_PNR_DIR)/spares_tie_routes.def
+
 $(STAMPS)/spares_route: $(SPARES_PNR_DIR)/spares_placed.def FORCE
-	$(call stamp,$@,$< flow/spares/route.tcl $(SPARES_SCRIPTS),)
+	$(call stamp,$@,$< flow/route_nets.tcl $(FLOW_COMMON),$(SPARES_ROUTE))
 
 $(SPARES_PNR_DIR)/spares_tie_routes.def: $(STAMPS)/spares_route
-	$(call spares_layout,flow/spares/route.tcl,$(SPARES_PNR_DIR)/logs/spares_route.log) > /dev/null
+	$(call spares_layout,flow/route_nets.tcl,$(SPARES_PNR_DIR)/logs/spares_route.log,$(SPARES_ROUTE)) > /dev/null
 
 $(STAMPS)/spares_finish: $(SPARES_PNR_DIR)/spares_tie_routes.def FORCE
 	$(call stamp,$@,$(SPARES_PNR_DIR)/spares_placed.def $< flow/finish.tcl $(FLOW_COMMON) \
@@ -774,7 +778,7 @@ metal_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(METAL_BUILD)/targets
 $(eval $(call patched_source,metal,$(METAL_PATCHES)))
 
 ifndef ECO_BASE
-.PHONY: metal metal-source metal-synth metal-picture signoff-metal
+.PHONY: metal metal-source metal-synth metal-cases metal-picture signoff-metal
 metal-synth: metal-source
 	$(call metal_make,synth)
 
@@ -829,6 +833,14 @@ metal: $(METAL_PNR_DIR)/reports/metal_eco.txt
 metal-%: metal
 	$(call metal_make,$*)
 
+# The leftover cases of release 3.2's testbench must fail on release 3.1's
+# RTL, with their own message; the script exits 0 only then.
+metal-cases: metal-source
+	@mkdir -p $(METAL_BUILD)/cases
+	@tests/cases/metal_leftover_31.sh $(METAL_BUILD)/cases/leftover_31 > $(METAL_BUILD)/cases/leftover_31.log 2>&1 \
+		|| { tail -20 $(METAL_BUILD)/cases/leftover_31.log; exit 1; }
+	@tail -2 $(METAL_BUILD)/cases/leftover_31.log
+
 # A PNG of the routed release 3.2 layout for the run records.
 metal-picture: metal
 	@mkdir -p $(abspath $(BUILD))/picture
@@ -840,6 +852,7 @@ metal-picture: metal
 signoff-metal: metal spares
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ftc_deep_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j1 metal-cases || status=1; \
 	$(call metal_make,-k own-checks) || status=1; \
 	$(call metal_make,spare-report) || status=1; \
 	$(call metal_make,port-windows) || status=1; \
