@@ -778,7 +778,7 @@ metal_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(METAL_BUILD)/targets
 $(eval $(call patched_source,metal,$(METAL_PATCHES)))
 
 ifndef ECO_BASE
-.PHONY: metal metal-source metal-synth metal-cases metal-picture signoff-metal
+.PHONY: metal metal-source metal-synth metal-cases metal-picture metal-net-slacks signoff-metal signoff-compare
 metal-synth: metal-source
 	$(call metal_make,synth)
 
@@ -841,6 +841,27 @@ metal-cases: metal-source
 		|| { tail -20 $(METAL_BUILD)/cases/leftover_31.log; exit 1; }
 	@tail -2 $(METAL_BUILD)/cases/leftover_31.log
 
+# The worst paths through the changed nets, setup at SS and hold at FF, and
+# the snapshot crossing into ring_out_data[1:0], on release 3.1 and release
+# 3.2 from each one's sign-off parasitics, for the run records.
+net_slacks = env SLACK_CORNER=$(2) SLACK_SPEF=$(abspath $(BUILD))/signoff/$(3)/parasitics/$(4).spef \
+	SLACK_NETS=$(METAL_PNR_DIR)/metal_nets.txt PNR_DIR=$(1) BUFFER_MACRO=$(DEEP_MACRO) CCLK_PERIOD=833 \
+	$(OPENROAD) -exit -no_init -threads 4 -log $(1)/logs/metal_net_slacks_$(2).log flow/metal/net_slacks.tcl > /dev/null
+
+metal-net-slacks: metal spares
+	@pids=""; \
+	$(call net_slacks,$(SPARES_PNR_DIR),ss,ftc_deep_spares,SS) & pids="$$pids $$!"; \
+	$(call net_slacks,$(SPARES_PNR_DIR),ff,ftc_deep_spares,FF) & pids="$$pids $$!"; \
+	$(call net_slacks,$(METAL_PNR_DIR),ss,ftc_deep_metal,SS) & pids="$$pids $$!"; \
+	$(call net_slacks,$(METAL_PNR_DIR),ff,ftc_deep_metal,FF) & pids="$$pids $$!"; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h '^ERROR' $(SPARES_PNR_DIR)/logs/metal_net_slacks_*.log $(METAL_PNR_DIR)/logs/metal_net_slacks_*.log; exit 1; fi
+	@for corner in ss ff; do for dir in $(SPARES_PNR_DIR) $(METAL_PNR_DIR); do echo "== $$dir"; cat $$dir/reports/metal_net_slacks_$$corner.txt; done; done
+
+# Release 3.2 against release 3.1, once both are signed off.
+signoff-compare: signoff-spares signoff-metal
+	$(MAKE) --no-print-directory -j1 metal-net-slacks
+
 # A PNG of the routed release 3.2 layout for the run records.
 metal-picture: metal
 	@mkdir -p $(abspath $(BUILD))/picture
@@ -883,7 +904,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
 .PHONY: signoff-main
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare
 
 # Release 1.0: the layout to GDS, its sign-off, the own checks and the port
 # windows.

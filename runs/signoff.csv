@@ -44,6 +44,22 @@ ftc_deep,setup_slack_ns,0.013347
 ftc_deep,synth_cells,50006
 ftc_deep,timed_endpoints,43227
 ftc_deep,wire_length_um,482538
+ftc_deep_metal,bench_cycles_per_flit,4.801
+ftc_deep_metal,bench_drain_cycles_per_flit,4
+ftc_deep_metal,bench_flits_before_refusal,34
+ftc_deep_metal,cell_area_um2,8654.85
+ftc_deep_metal,core_area_um2,18788.5
+ftc_deep_metal,die_area_um2,20068.1
+ftc_deep_metal,excepted_endpoints,244
+ftc_deep_metal,exceptions,26
+ftc_deep_metal,hold_slack_ns,0.007175
+ftc_deep_metal,max_delays_ns,2.25
+ftc_deep_metal,period_ns,0.833
+ftc_deep_metal,power_mw,97.8211
+ftc_deep_metal,setup_slack_ns,0.013357
+ftc_deep_metal,synth_cells,49958
+ftc_deep_metal,timed_endpoints,43227
+ftc_deep_metal,wire_length_um,483008
 ftc_deep_spares,bench_cycles_per_flit,4.801
 ftc_deep_spares,bench_drain_cycles_per_flit,4
 ftc_deep_spares,bench_flits_before_refusal,34
