@@ -16,7 +16,10 @@ at the new clock ratio showed. The plan of release 3.0, the derivative with a
 derivative's runs showed, and D4's count was corrected by its runs. The
 plan of release 3.1, the spare cells, was reviewed once more and gave four
 cases. They are numbered S1 to S4 in a table of their own below, apart from
-the second review's S1 to S6.
+the second review's S1 to S6. The plan of release 3.2, a fix of the ring
+node's command rules made in metal on release 3.1, gave cases F1 to F5 in a
+last table, and F6 is a smaller point from the same reading. F7 and F8 are
+faults that the directed case of F4 found in run ``r30``.
 
 .. list-table::
    :header-rows: 1
@@ -441,3 +444,114 @@ Spare cells (release 3.1)
        unit's functions, with more XOR2 and XNOR2 beside the Gray pointers.
      - the spare report's mix and reach per unit, run ``r26``; the
        metal-only fix that follows release 3.1
+
+Metal-only fix (release 3.2)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An ``rclk`` reset falls during a transfer, and a snapshot command
+       written during the leftover is held. With the held command started
+       first, as release 3.1 orders them, the node is still armed when its
+       transfer ends. The own apply then starts in a cycle in which busy
+       reads 0, and for up to 10 ``rclk`` cycles after it busy is 1 and
+       every snapshot register reads 0, so software that polls busy and
+       then reads the counters gets zeros.
+     - high
+     - The node's own apply starts first and the held command last, so
+       busy falls once. The same order holds after a ``cclk`` reset that
+       meets a held command. A ring node assertion requires that, with the
+       core out of reset, the own apply does not start in the cycle after a
+       held command's transfer has ended.
+     - bench ``test=leftover_command``, which polls ``STATUS`` every
+       ``rclk`` cycle, and the ring node's assertions in every run of the
+       3.2 copy (runs ``r30`` and ``r32``)
+   * - F2
+     - The new ``ID`` changes the logic into ``ring_out_data[1:0]``, which
+       also carries bits 0, 1, 32 and 33 of the counter snapshots. That
+       path ends the snapshot crossing, bounded at 600 ps with 202.5 ps of
+       slack in release 3.1, the ring node's worst setup. Regular-threshold
+       spares up to 20 um away, in series, take part of the margin, and the
+       plan did not list the crossing among the paths to check.
+     - medium
+     - The ``ID`` term joins the read data on the side of the read mux that
+       the counter bits do not pass, where the netlist allows it. The slack
+       of ``ring_out_data[1:0]`` against 600 ps at SS is recorded before and
+       after the fix.
+     - the crossing-slack check and the sign-off's max-delay report on
+       release 3.2 (run ``r32``)
+   * - F3
+     - The edit reuses existing nets (reset, offset decode, read strobe,
+       start). The ECO route removes a changed net's wires and routes it
+       again, and signals use M2 to M7, so a reused net with a segment on M5
+       to M7 loses it there and the frozen ``layers`` item fails.
+     - medium
+     - Each candidate net's segments on M5 to M7 are listed from release
+       3.1's DEF, and only nets with none are tapped. The changed nets are
+       routed with M4 as the top layer and every other net held, and the
+       stage fails rather than use a higher layer.
+     - the frozen check of ``ftc_deep_metal`` with V4 and M5 to M7 in
+       ``layers``, and the ECO report's layers per changed net (runs
+       ``r31`` and ``r32``)
+   * - F4
+     - An ``rclk`` reset that starts with no transfer in flight leaves no
+       leftover. The own apply starts in the first cycle after the reset
+       and busy reads 1 from the next, so a write then meets the own apply,
+       which release 3.1 already holds. A case that only writes while busy
+       reads 1 passes on release 3.1 and shows nothing.
+     - medium
+     - The directed case starts the reset in each cycle of a software
+       transfer and of an own apply, alone and overlapping a ``cclk``
+       reset, with lengths that stop the toggle chase in each phase. It
+       requires busy to read 1 in the first cycle after the reset before it
+       writes, and must fail on release 3.1's RTL.
+     - bench ``test=leftover_command`` on the 3.2 copy, and its failure on
+       release 3.1's RTL (run ``r30``). After F7 no leftover remains after
+       an ``rclk`` reset alone, so the case requires the node's apply there
+       and makes its leftovers with a ``cclk`` reset that overlaps the end
+       of the ``rclk`` reset
+   * - F5
+     - The plan's bad case swapped two pins of the edit to show the
+       equivalence check failing. That tests a check of the sign-off
+       command, which the project does not do, and a swap of like pins
+       (the inputs of a NAND2 or XOR2) changes nothing, so the case could
+       pass.
+     - low
+     - None. The bad case is dropped, and the sign-off's ``equiv`` and
+       ``rtl`` checks, the directed case and the mutants of the 3.2 copy
+       cover the edit.
+     - the sign-off of ``ftc_deep_metal`` (run ``r32``)
+   * - F6
+     - The plan put the patches in a ``metal/`` folder of their own, while
+       every ECO's RTL and testbench changes belong in ``eco/`` as patches.
+     - low
+     - The patches are ``eco/metal/rtl.patch`` and ``eco/metal/tb.patch``,
+       applied by make to a copy of release 3.0's patched sources.
+     - the lock and design checks of the 3.2 copy (run ``r30``)
+   * - F7
+     - During an ``rclk`` reset the node's request toggle follows the
+       acknowledge, so the two chase each other. When the reset ends with
+       an answer of the chase still in the synchronizer, the node takes it
+       for its own apply's, the core never takes the apply, and a command
+       written next starts at once. Release 3.1 has the same fault.
+     - high
+     - In reset the toggle holds, cleared only while the core is in reset,
+       so a transfer in flight ends with its own answer and no chase
+       starts.
+     - bench ``test=reset_rclk`` (the directed case alone), run ``r30``
+   * - F8
+     - In the first 3.2 RTL a held command could start in the cycle in
+       which the synchronized core reset had risen and the node was not yet
+       armed, so it went into the core's reset and busy fell three times.
+     - medium
+     - A held command also waits while the core is in reset.
+     - bench ``test=reset_rclk`` (the directed case with a ``cclk`` reset),
+       run ``r30``

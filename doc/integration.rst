@@ -446,6 +446,39 @@ layers, so the chip keeps its floorplan and the block's cells, and takes
 new metal and a new GDS, netlist, SPEF and Liberty models. The spares stand
 in free sites, so they add leakage only.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a fix in the ring node made in metal alone.
+A command written behind a transfer left over from a ring reset is held
+instead of ignored, the node's own apply goes before a held command, and
+``ID`` reads 0x46544302 (interface specification, section Release 3.2). The
+outline, pins, pin order, the place and master of every cell, fill
+included, the clock trees, the scan chains and the wiring on M5 to M7 are
+release 3.1's. The edit reconnects pins of existing cells and spares and
+adds no cell. ``make metal-views`` writes the views under
+``build/metal/pnr``.
+
+The block is pin- and LEF-compatible with release 3.1. The chip keeps its
+floorplan, grid and pin connections, and a wafer held before metal can take
+the fix.
+
+What changed against release 3.1's views, from run ``r32``:
+
+- GDS, DEF and netlist: 4 spares put to use and 16 changed nets, routed on
+  M4 and below.
+- SPEF: the changed nets.
+- Liberty for ``func`` and ``shift`` at SS and FF: new models with the same
+  arcs.
+- LEF and ``pin_order.csv``: release 3.1's, unchanged.
+
+The masks that change, from the ECO report, are M1, V1, M2, V2, M3, V3 and
+M4. Every other mask, the base layers included, is release 3.1's.
+
+Releases 3.1 and 3.2 share their base layers, so software tells them apart
+by the revision in ``ID`` byte 0 (bits 7:0), which is 0x01 for releases 1.0
+to 3.1 and 0x02 for release 3.2.
+
 Build commands
 --------------
 
@@ -499,6 +532,12 @@ Makefile has the commands below. Every result is under ``build/``.
        on it. ``make spares-spare-report`` gives the spare report with its
        five bad cases, ``make spares-unit-slacks`` each control unit's worst
        setup, and ``make spares-picture`` the picture of the clusters
+   * - ``make metal-synth``, ``make metal-views``
+     - release 3.2: the patches of ``eco/``, ``grade_1200/``, ``deep/`` and
+       ``eco/metal/`` applied to a copy under ``build/metal/src`` and
+       synthesized with release 3.0's settings as the equivalence reference
+       (``build/metal/synth/ftc.v``), and the views of the edited release
+       3.1 database under ``build/metal/pnr``
 
 ``make signoff`` builds and signs off the five releases in one make with
 two jobs (``SIGNOFF_JOBS=1`` runs one thing at a time). A release's

@@ -6,11 +6,14 @@ beats on ``fclk`` and writes a compressed trace of them as byte-aligned
 512-bit words on ``cclk``. This document gives everything that is seen at the
 ports and in the registers, and is written so that a testbench and a
 reference model can be built from it alone. The plan (``doc/plan.rst``)
-gives the implementation. It describes release 1.1. Release 2.0 is the
+gives the implementation. It describes release 1.1 with the command rules
+and the ``ID`` value of release 3.2, the current release. Release 2.0 is the
 same function with ``cclk`` at 1.2 GHz, release 3.0 is release 2.0 with a
-32-flit buffer, and release 1.0 differs only in its reset recovery. The
-sections Release 3.0, Release 2.0 and Release 1.0 at the end list what each
-does otherwise.
+32-flit buffer, release 3.1 is release 3.0 with spare cells, and release 3.2
+is release 3.1 with a fix of the command rules made in metal. Release 1.0
+differs from release 1.1 only in its reset recovery. The sections
+Release 3.2, Release 3.0, Release 2.0 and Release 1.0 at the end list what
+each does otherwise.
 
 Ports
 -----
@@ -374,8 +377,10 @@ Offsets are ``addr[11:0]``, one 32-bit register each.
    * - 0x000
      - ``ID``
      - R
-     - 0x46544301
-     - block identity
+     - 0x46544302
+     - block identity. Bits 31:8 are 0x465443 in every release, and bits
+       7:0 the revision, 0x01 for releases 1.0 to 3.1 and 0x02 for
+       release 3.2
    * - 0x001
      - ``CONTROL``
      - RW
@@ -430,12 +435,19 @@ Commands and status
 
 A transfer carries one command from the node to the core. Software starts
 one by a write to ``COMMAND`` with bit 0 or bit 1 set, and the node starts
-an apply of its own after each reset (see below). ``STATUS.busy`` is 1 while
-a transfer is in flight or a software command is held. A transfer ends once
-the core has taken the command, within 10 ``rclk`` cycles while both clocks
-run, so busy lasts up to 20 ``rclk`` cycles when a command is held. Writes to ``CONTROL`` and the map are accepted at any time and reach
-the core only with the next apply, which takes the values that they hold
-in the cycle in which its transfer starts.
+an apply of its own after each reset (see Automatic apply). The node sends
+the core no new request during an ``rclk`` reset, so a transfer in flight
+when the reset begins ends with the core's answer, within the reset's
+minimum length while both clocks run. A transfer that is still in flight
+when the node leaves an ``rclk`` reset is a leftover. It arises only when a
+``cclk`` reset overlaps the end of the ``rclk`` reset, since the core
+clears its answer in reset, and it ends once the core has left reset and
+taken it without effect.
+``STATUS.busy`` is 1 while a transfer is in flight or a software command is
+held. A transfer ends once the core has taken the command, within 10
+``rclk`` cycles while both clocks run. Writes to ``CONTROL`` and the map are
+accepted at any time and reach the core only with the next apply, which
+takes the values that they hold in the cycle in which its transfer starts.
 
 A write to ``COMMAND`` with bit 0 or bit 1 set has one of three outcomes:
 
@@ -446,20 +458,40 @@ A write to ``COMMAND`` with bit 0 or bit 1 set has one of three outcomes:
      - Outcome
    * - busy is 0, and the node does not start its own apply in that cycle
      - its transfer starts at once
-   * - the node's own apply is in flight or starts in that cycle, and no
-       command is held
-     - it is held, and its transfer starts in the cycle in which the
-       node's apply has ended, with the values of that cycle
-   * - any other transfer is in flight (a software one, or one left over
-       from an ``rclk`` reset), or a command is held
+   * - no command is held, and the node's own apply is in flight or starts
+       in that cycle, or a leftover is in flight
+     - it is held, one deep, and its transfer starts in the first cycle in
+       which no transfer is in flight and the node owes no apply, with the
+       values of that cycle
+   * - a software command's transfer is in flight (a written or a held
+       one), or a command is held (also in the cycle in which the held
+       command's transfer starts)
      - it is ignored
 
-Busy stays 1 from the node's apply through the held command's transfer,
-so software that writes a command and waits for busy to read 0 always
-waits for its own command. When an ``rclk`` reset and a ``cclk`` reset
-overlap, busy may read 1 for a few ``rclk`` cycles after the ``rclk``
-reset with no transfer in flight, and a command written then may be
-ignored.
+When a command is held and the node owes an apply, the node's apply starts
+first and the held command after it has ended. So when a leftover ends with
+a command held, the node's apply goes next and the held command last. A
+``cclk`` reset that comes while a command is held arms the node, and the
+held command waits until the core has left reset and taken the node's
+apply. In each of these cases busy stays 1 from the write through the held
+command's transfer and falls once, after it. Software that writes a command
+and waits for busy to read 0 therefore waits for its own command, and the
+node starts no apply of its own behind it unless a new reset comes. While
+both clocks run and the core is out of reset, busy lasts up to 20 ``rclk``
+cycles when a command is held behind the node's apply, and up to 30 when it
+is held behind a leftover. While the core is in reset a held command waits
+and busy stays 1, however long the reset lasts.
+
+Once its transfer has started, a held command is a software transfer like
+any other. A ``cclk`` reset can then take it without effect, and the node's
+apply follows it once the core has left reset, so busy can read 0 between
+the two, as after any software command that meets a ``cclk`` reset. An
+``rclk`` reset can leave it as a leftover, and drops a command that is
+still held.
+
+When an ``rclk`` reset and a ``cclk`` reset overlap, busy may read 1 for a
+few ``rclk`` cycles after the ``rclk`` reset, while such a leftover is in
+flight, and a command written then is held.
 
 - Apply: the core takes the new settings between two flits, as described
   under Configuration changes.
@@ -489,9 +521,10 @@ across resets with an apply of its own:
 - The node is armed by its own reset and by every ``rclk`` cycle in which
   ``STATUS.core_in_reset`` is 1.
 - It starts its apply in the first ``rclk`` cycle in which it is armed, out
-  of reset, ``STATUS.core_in_reset`` is 0, no transfer is in flight and no
-  command is held, and it is then no longer armed. The apply carries bit 0
-  alone, with the values that ``CONTROL`` and the map hold in that cycle.
+  of reset, ``STATUS.core_in_reset`` is 0 and no transfer is in flight, and
+  it is then no longer armed. A held command does not delay it, and waits
+  while the node is armed (see Commands and status). The apply carries bit
+  0 alone, with the values that ``CONTROL`` and the map hold in that cycle.
 - A ``cclk`` reset that comes while the node's apply is in flight takes it
   without effect. Every ``cclk`` reset lasts long enough to be seen on
   ``rclk``, so it arms the node again and the apply is repeated.
@@ -659,6 +692,72 @@ The bound after a ``cclk`` reset follows from the synchronizer depths:
 
 The sum is 4 ``rclk`` cycles and about 13 ns, so 8 ``rclk`` cycles leaves
 more than 2 ``rclk`` cycles of margin, and 18 covers the software transfer.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a fix in the ring node made in metal alone.
+Release 3.1 is release 3.0 with spare cells and has release 3.0's function,
+ports, register map, clocks and port budgets. Release 3.2 keeps them all but
+two command rules and the value of ``ID``, and its rules are those of the
+sections Commands and status and Automatic apply above. Releases 1.1 to 3.1
+follow the release 3.1 column below.
+
+In release 3.1 the node's request follows the core's answer during an
+``rclk`` reset, and the two chase each other until the reset ends. A
+request of that chase, or its answer, can still be on its way when the
+reset ends. In the first case it is a leftover, and a command written
+while it is in flight is ignored, so a first command written right after an
+``rclk`` reset can be lost without a trace. In the second case the node
+takes the answer for its own apply's, the core never takes the apply, and a
+command written next starts at once. Release 3.1 also starts a held command before an apply that the node
+owes, which can happen when a ``cclk`` reset meets a held command. Busy then
+reads 0 between the two transfers, and a snapshot read that follows gets 0
+while the node's apply is in flight.
+
+Both releases use the same base layers, so software tells them apart by
+``ID`` bits 7:0, the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.2
+     - Release 3.1
+   * - ``ID``
+     - 0x46544302
+     - 0x46544301
+   * - the node's request during an ``rclk`` reset
+     - holds, so a transfer in flight ends with the core's answer and no
+       leftover remains after an ``rclk`` reset alone
+     - follows the core's answer, so the two chase each other and a
+       leftover or a stale answer can remain when the reset ends
+   * - the node's apply after an ``rclk`` reset alone
+     - always taken by the core
+     - can be lost when a stale answer of the chase ends it
+   * - ``COMMAND`` written while a leftover is in flight and no command is
+       held, also while busy reads 1 after overlapping ``rclk`` and
+       ``cclk`` resets
+     - held, and started after the node's apply
+     - ignored
+   * - a command held while the node owes an apply
+     - the node's apply starts first and the held command after it
+     - the held command starts first and the node's apply after it
+   * - a command held when a ``cclk`` reset comes
+     - waits while ``STATUS.core_in_reset`` is 1 or the node is armed, so
+       until the core has left reset and taken the node's apply
+     - starts when the transfer ahead of it ends, and is taken without
+       effect if it reaches the core in reset
+   * - busy after a write that is held
+     - falls once, after the held command's transfer
+     - can read 0 between the held command's transfer and the node's apply
+       when a ``cclk`` reset has armed the node
+   * - longest busy after a write, with both clocks running and the core out
+       of reset
+     - 30 ``rclk`` cycles, for a command held behind a leftover
+     - 20 ``rclk`` cycles, for a command held behind the node's apply
+
+Everything that the table does not list is as in release 3.1.
 
 Release 3.0
 -----------
@@ -828,7 +927,7 @@ from about 53 ns to about 51.5 ns against the same 8 ``rclk`` cycles.
 Release 1.0
 -----------
 
-Release 1.0 stays buildable and signed off. It differs from this document
+Release 1.0 stays buildable and signed off. It differs from release 1.1
 only here:
 
 .. list-table::

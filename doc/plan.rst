@@ -1020,6 +1020,115 @@ changed nets are routed. The fix's frozen table against release 3.1 keeps
 flop joins a leaf of its clock tree in metal, and the fix's sign-off shows
 the change in skew and slew at that leaf.
 
+Metal-only fix after release 3.1
+--------------------------------
+
+Release 3.2 changes the ring node in metal alone on release 3.1's routed
+database. A command written behind a transfer left over from an ``rclk``
+reset is held instead of ignored, an owed apply starts before a held
+command, and ``ID`` reads 0x46544302 (interface specification, section
+Release 3.2). The base layers, every cell with its master and place, fill
+included, and the ports, pin order, LEF, outline, clock trees and chains are
+release 3.1's. The configuration ``ftc_deep_metal`` includes release 3.0's
+limits unchanged.
+
+Changed cone
+~~~~~~~~~~~~
+
+The RTL patch ``eco/metal/rtl.patch`` changes only the ring node. Besides
+the rules above, it holds the request toggle through a ring reset instead of
+letting it follow the acknowledge, because the directed case of run ``r30``
+showed that an answer of that chase could end the node's own apply unseen
+by the core, in release 3.1 as well. Its copy is synthesized with release
+3.0's settings, and that netlist is the reference of ``equiv``. Its ring
+node was compared with release 3.0's netlist register by register, with
+biased random values on the register outputs and ports of each cone, in a
+scratch session that the project does not keep. Ten of the node's 186
+register and clock-gate inputs differ:
+
+- the data inputs of ``armed``, ``held``, ``own_transfer``, ``cmd_apply``,
+  ``cmd_snapshot`` and ``snapshot_taken``, which all follow the two start
+  terms,
+- the data input of ``cmd_toggle``, whose reset value changes,
+- the enable of the command clock gate,
+- the data inputs of ``ring_out_data[0]`` and ``ring_out_data[1]``, the two
+  bits of ``ID`` byte 0 that change.
+
+In release 3.1's netlist the own start is the inverse of one OR4 (``_059453_``)
+of reset or core in reset, a transfer in flight, held, and not armed, and
+the held start term (before the reset term) is one AND2 (``_059455_``) of
+held and no transfer in flight. Every other cone reads these two nets. So
+the new start terms need the OR4 to lose its held input and the AND2 to
+take held, not armed and no core reset, and the cones follow. Only
+``own_transfer`` needs more, because it now loads 1 in reset. The toggle's
+AO32 takes the synchronized acknowledge in reset, and takes the toggle
+instead.
+
+Edit list
+~~~~~~~~~
+
+The edit is the committed list ``eco/metal/edits.tsv`` of 19 pin
+connections (instance, pin, old net, new net). It takes four spares of the
+ring node's cluster, one input moves to a tie net, one to another net, and
+four nets are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare or pin
+     - Logic
+   * - own start without held
+     - ``_059453_/C`` to ``spare_tie_net_ring_0``
+     - the OR4 sees 0 in place of held
+   * - held start waits while armed or the core is in reset
+     - ``spare_ring_11`` (AO32, its B inputs left tied low, so an AND3) of
+       held, ``armed``'s inverted output and the synchronized core reset's
+       inverted output, into ``_059455_/A``
+     - held, not armed and no core reset, in place of held
+   * - the toggle holds in reset
+     - ``_073311_/A2`` from the synchronized acknowledge to the toggle
+     - the toggle's reset value
+   * - ``own_transfer`` loads 1 in reset
+     - ``spare_ring_12`` (NAND2) of the inverted reset and the OR4's
+       output, into the flop's D
+     - reset or own start
+   * - ``ID`` bit 0 reads 0
+     - ``spare_ring_17`` (INV) of the ``ID`` decode, into ``_059584_/A3``
+     - the read term of bit 0 is blocked at offset 0
+   * - ``ID`` bit 1 reads 1
+     - ``spare_ring_9`` (AOI21) of core in reset and the ``STATUS`` decode,
+       and the ``ID`` decode, into ``_059591_/E``
+     - bit 1's read term also clears at offset 0
+
+Each spare is of the regular threshold, and the ring node's cluster stands
+beside the command logic, so no spare is more than 12 um from the logic
+that it joins (the ECO report gives each). The
+cluster is no longer complete afterwards. The spare report gives the reach
+both over the clusters as built and over the spares left.
+
+Bit 0 could have lost its term where the decode's inverted net enters the
+read data's AND5, but that net runs on M5 and M6 to the other ``ID`` bits,
+so bit 0 takes the decode through a spare inverter into the spare input A3
+of the bit's final AO332, whose A2 carries the read data. Bit 1's term
+joins at input E of its AND5, which the counter bits do not pass. Neither
+bit's counter path gains a gate (design review F2).
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The edit stage lists every layer of each of the 19 changed nets in release
+3.1's database and stops if one has wire on V4 to M7 (design review F3).
+None has. The nets that it taps are local to the node: the largest is the
+inverted ring reset, with 23 pins on M1 to M4. The route stage routes the
+19 nets alone on M2 to M4 with every other net held as special wiring, and
+fails if a wire lies above M4 or if the router leaves a violation. The
+finish stage splices their routes into the edited DEF with the release
+finish stage's script, and the report stage compares the final DEF with
+release 3.1's, net by net and mask by mask.
+
+The masks that change are M1, V1, M2, V2, M3, V3 and M4.
+
 Scan
 ----
 
