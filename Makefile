@@ -825,8 +825,9 @@ $(METAL_PNR_DIR)/reports/metal_eco.txt: $(STAMPS)/metal_report
 	$(call metal_layout,flow/metal/report.tcl,$(METAL_PNR_DIR)/logs/metal_report.log) > /dev/null
 	@cat $@
 
-# The layout of release 3.2 to GDS.
-metal: $(METAL_PNR_DIR)/reports/metal_eco.txt
+# The layout of release 3.2 to GDS, with the synthesis that sign-off
+# compares it with.
+metal: $(METAL_PNR_DIR)/reports/metal_eco.txt metal-synth
 	$(call metal_make,final)
 
 # Any 1.0 target on release 3.2, as make metal-TARGET (metal-views).
