@@ -270,6 +270,36 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 60,903
      - 8,655
+   * - ``r30_metal_testbench``
+     - ``7feea3f``
+     - 3.2 testbench, directed case on the 3.2 and 3.1 RTL; two faults found
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r31_metal_edit``
+     - ``1fd1646``
+     - release 3.2's metal edit, routed on M2 to M4
+     -
+     -
+     -
+     - 0
+     - 0
+     - 60,903
+     - 8,655
+   * - ``r32_metal_signoff``
+     - ``1fd1646``, ``7feea3f``
+     - release 3.2 sign-off and own checks in the checkout
+     - 13.4
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 60,903
+     - 8,655
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -279,19 +309,22 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 ``r11`` and ``r13`` repeated, under ``ftc``, those of ``r12``, which
 ``r13`` repeated, under ``ftc_eco1``, those of ``r16``, which ``r18``
 repeated, under ``ftc_1200``, those of ``r21``, which ``r24`` repeated,
-under ``ftc_deep``, and those of ``r26``, which ``r29`` repeated, under
-``ftc_deep_spares``. In ``r15`` the setup and hold figures are those of the
+under ``ftc_deep``, those of ``r26``, which ``r29`` repeated, under
+``ftc_deep_spares``, and those of ``r32`` under ``ftc_deep_metal``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
 
 Open items
 ----------
 
-These items stay open after release 3.1. None of them stands in
+These items stay open after release 3.2. None of them stands in
 ``signoff/pending``.
 
-- Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0 and 3.0. It
+- Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
-  overlaps a core reset, which the interface leaves free. Mutants 23, 27, 92
+  overlaps a core reset, which the interface leaves free. In the 3.2 copy
+  it is caught, but only by the directed case's setup check, which finds
+  no leftover under the mutant; the specification allows both outcomes, so
+  the kill is not a functional one (``r30_metal_testbench``). Mutants 23, 27, 92
   and 104 are proved to change nothing at the ports on each copy
   (``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``,
   ``r23_mutant_proofs_3_0``, and again with the width check in
@@ -345,10 +378,25 @@ These items stay open after release 3.1. None of them stands in
   the constraints before the parasitics, where sign-off reads the
   parasitics first, so their port figures can differ from sign-off's by up
   to 0.3 ps (``egr_ready`` 35.6 against 35.9 ps on 3.0); the windows take
-  the smaller figure. The spare finish stage repeats the release finish
-  stage's placement, antenna and router checks in its own lines. Spares are
+  the smaller figure. Spares are
   placed only where their inputs keep a free M2 track, a rule of the stage
   that the router's final check, not the spare report, confirms. The worst
   setup at SS into the command transfer was 179.8 ps in ``r26`` and
   179.0 ps in the release run ``r29`` on the same layout; the cause was not
   found (``r29_release_3_1``).
+- Releases 1.1 to 3.1 can lose the node's own apply after an ``rclk``
+  reset alone, in the phase of the toggle chase in which an answer is still
+  in the synchronizer as the reset ends; the ring then reads back settings
+  that the core does not use until the next apply (design review F7,
+  ``r30_metal_testbench``). Release 3.2 holds the toggle in reset; the
+  earlier releases are not changed.
+- Release 3.2 (``r31_metal_edit``, ``r32_metal_signoff``). The changed cone
+  and the edited netlist were compared with the 3.2 synthesis by biased
+  random simulation in a scratch script that is not kept; the sign-off's
+  ``equiv`` check proves the edit. The holds of ``shift`` at SS and TT
+  moved by 0.42 and 0.40 ps, on ``ring_in_data[11]``, for a cause not
+  traced. The directed case's ``F4 leftover`` messages were not seen to
+  fail on a bad input after its rework. The ring node's spare cluster is no
+  longer complete after the fix (one NAND2, INV and AOI21 short); the reach
+  over the spares left is reported, not checked. The report of the slacks
+  through the changed nets has no bad case, since it judges nothing.
