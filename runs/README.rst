@@ -300,6 +300,16 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 60,903
      - 8,655
+   * - ``r34_ci_time``
+     - ``2ed6a77`` to ``0787a3c``, fresh clones
+     - CI with the 3.2 copy: 1,730 s in series, 1,162 s in the new order
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
