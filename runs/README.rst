@@ -300,6 +300,16 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 60,903
      - 8,655
+   * - ``r33_release_3_2``
+     - ``daec198``, fresh clone
+     - release run: ``make signoff`` with the release bars for 1.0 to 3.2
+     - 13.4
+     - 0.0
+     - 7.2
+     - 0
+     - 0
+     - 60,903
+     - 8,655
    * - ``r34_ci_time``
      - ``2ed6a77`` to ``0787a3c``, fresh clones
      - CI with the 3.2 copy: 1,730 s in series, 1,162 s in the new order
@@ -320,7 +330,8 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 ``r13`` repeated, under ``ftc_eco1``, those of ``r16``, which ``r18``
 repeated, under ``ftc_1200``, those of ``r21``, which ``r24`` repeated,
 under ``ftc_deep``, those of ``r26``, which ``r29`` repeated, under
-``ftc_deep_spares``, and those of ``r32`` under ``ftc_deep_metal``. In ``r15`` the setup and hold figures are those of the
+``ftc_deep_spares``, and those of ``r32``, which ``r33`` repeated, under
+``ftc_deep_metal``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
 
 Open items
