@@ -421,3 +421,9 @@ These items stay open after release 3.2. None of them stands in
   longer complete after the fix (one NAND2, INV and AOI21 short); the reach
   over the spares left is reported, not checked. The report of the slacks
   through the changed nets has no bad case, since it judges nothing.
+- Repeated code. The duplicates listing shows the via-shape loop of
+  ``flow/route_nets.tcl`` again in ``flow/metal/edit.tcl``,
+  ``flow/metal/common.tcl`` and ``flow/spares/place.tcl``, and the DEF
+  section reader of ``flow/finish.tcl`` again in ``flow/metal/report.tcl``.
+  They were not merged, because the release run ``r33`` had started on the
+  scripts as they are.
