@@ -45,6 +45,11 @@ export SPARE_CLUSTERS
 endif
 FLOW_SETTINGS := BUFFER_MACRO=$(BUFFER_MACRO) CORE_SIZE=$(CORE_SIZE) CCLK_PERIOD=$(CCLK_PERIOD) \
 	TREE_BUFFER_DISTANCE=$(TREE_BUFFER_DISTANCE) MACRO_PAIR_GRID=$(MACRO_PAIR_GRID)
+# Placement by routing demand as well as timing, which release 4.0 sets.
+ifdef PLACE_ROUTABILITY
+export PLACE_ROUTABILITY
+FLOW_SETTINGS += PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)
+endif
 
 include tools/tools.mk
 
@@ -456,6 +461,7 @@ $$(BUILD)/$(1)/src/applied: $$(STAMPS)/$(1)_source
 	@touch $$@
 
 $(1)-source: $$(BUILD)/$(1)/src/applied
+	@:
 endef
 
 $(eval $(call patched_source,eco,$(ECO_PATCHES)))
@@ -671,56 +677,63 @@ signoff-deep: deep-layout grade-layout
 SPARES_BUILD := $(abspath $(BUILD))/spares
 SPARES_PNR_DIR := $(SPARES_BUILD)/pnr
 SPARES_SCRIPTS := flow/spares/common.tcl flow/spares/settings.tcl $(FLOW_COMMON)
-SPARES_KEEP := $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(SPARES_PNR_DIR)/$(file))
-spares_layout = $(call layout,$(1),$(2),PNR_DIR=$(SPARES_PNR_DIR) NETLIST=$(DEEP_BUILD)/synth/ftc.v \
-	SPARES_BASE=$(DEEP_BUILD)/pnr BUFFER_MACRO=$(DEEP_MACRO) $(3))
-# The fill stands already, and the tie nets must reach the spares alone.
-SPARES_FINISH = FINISH_PLACED=$(SPARES_PNR_DIR)/spares_placed.def FINISH_ROUTED=$(SPARES_PNR_DIR)/spares_tie_routes.def \
-	FINISH_NETS="spare_tie_net_*" FINISH_TIE_PREFIX=spare_tie_net_ FINISH_FILL=0 \
-	FINISH_DONT_TOUCH=$(SPARES_PNR_DIR)/reports/spare_dont_touch.txt FINISH_DONT_TOUCH_PREFIX=$(SPARES_PREFIX) \
-	FINISH_COPY_FROM=$(DEEP_BUILD)/pnr
+SPARES_PREFIX := spare_
 spares_make = $(MAKE) --no-print-directory -j1 TARGETS_DIR=$(SPARES_BUILD)/targets SCAN_DIR=$(SPARES_BUILD)/scan_shift RESET_X_DIR=$(SPARES_BUILD)/reset_x \
 	PNR_DIR=$(SPARES_PNR_DIR) SYNTH_DIR=$(DEEP_BUILD)/synth \
 	STAMPS=$(BUILD)/spares/stamps RTL_FILES="$(DEEP_RTL_FILES)" CCLK_PERIOD=833 \
 	BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" CLOCK_SLEW_TREE=1 \
 	TARGETS_DB=$(SPARES_PNR_DIR)/14_finish.odb SPARE_DB=$(SPARES_PNR_DIR)/14_finish.odb \
 	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_spares SIGNOFF_CONFIG=signoff/ftc_deep_spares.toml \
-	ECO_BASE=none $(SPARES_KEEP) $(1)
+	ECO_BASE=none $(foreach file,14_finish.odb 6_scan_swap.odb,-o $(SPARES_PNR_DIR)/$(file)) $(1)
+
+# The spare stages on a routed layout, for release 3.1 and for release 4.0.
+# $(1): stamp prefix, $(2): target that builds the base, $(3): folder of the
+# spare layout, $(4): build folder of the base, with synth/ and pnr/
+spares_layout = $(call layout,$(1),$(2),PNR_DIR=$(4) NETLIST=$(5)/synth/ftc.v \
+	SPARES_BASE=$(5)/pnr BUFFER_MACRO=$(DEEP_MACRO) $(3))
+# The fill stands already, and the tie nets must reach the spares alone.
+spares_finish = FINISH_PLACED=$(1)/spares_placed.def FINISH_ROUTED=$(1)/spares_tie_routes.def \
+	FINISH_NETS="spare_tie_net_*" FINISH_TIE_PREFIX=spare_tie_net_ FINISH_FILL=0 \
+	FINISH_DONT_TOUCH=$(1)/reports/spare_dont_touch.txt FINISH_DONT_TOUCH_PREFIX=$(SPARES_PREFIX) \
+	FINISH_COPY_FROM=$(2)/pnr
+# The tie nets stay on M2 and M3.
+spares_route = ROUTE_NAME=spares ROUTE_NETS="$(SPARES_PREFIX)tie_net_*" ROUTE_LAYERS=M2-M3 ROUTE_THREADS=4 \
+	ROUTE_DEF=$(1)/spares_placed.def ROUTE_OUT=$(1)/spares_tie_routes.def
+
+define spare_stages
+$$(STAMPS)/$(1)_mix: $(2) FORCE
+	$$(call stamp,$$@,$(4)/synth/ftc.v flow/spares/mix.tcl $$(SPARES_SCRIPTS),)
+
+$(3)/reports/spare_mix.tsv: $$(STAMPS)/$(1)_mix
+	@mkdir -p $(3)/logs
+	$$(call spares_layout,flow/spares/mix.tcl,$(3)/logs/spares_mix.log,,$(3),$(4)) > /dev/null
+
+$$(STAMPS)/$(1)_place: $(3)/reports/spare_mix.tsv FORCE
+	$$(call stamp,$$@,$$< $(4)/pnr/14_finish.odb flow/spares/place.tcl $$(SPARES_SCRIPTS),)
+
+$(3)/spares_placed.def: $$(STAMPS)/$(1)_place
+	$$(call spares_layout,flow/spares/place.tcl,$(3)/logs/spares_place.log,,$(3),$(4)) > /dev/null
+
+$$(STAMPS)/$(1)_route: $(3)/spares_placed.def FORCE
+	$$(call stamp,$$@,$$< flow/route_nets.tcl $$(FLOW_COMMON),$$(call spares_route,$(3)))
+
+$(3)/spares_tie_routes.def: $$(STAMPS)/$(1)_route
+	$$(call spares_layout,flow/route_nets.tcl,$(3)/logs/spares_route.log,$$(call spares_route,$(3)),$(3),$(4)) > /dev/null
+
+$$(STAMPS)/$(1)_finish: $(3)/spares_tie_routes.def FORCE
+	$$(call stamp,$$@,$(3)/spares_placed.def $$< flow/finish.tcl $$(FLOW_COMMON) \
+		$$(foreach file,chains.txt pin_order.csv 6_scan_swap.odb,$(4)/pnr/$$(file)),$$(call spares_finish,$(3),$(4)))
+
+$(3)/14_finish.odb: $$(STAMPS)/$(1)_finish
+	$$(call spares_layout,flow/finish.tcl,$(3)/logs/spares_finish.log,$$(call spares_finish,$(3),$(4)),$(3),$(4)) > /dev/null
+endef
 
 # The second make, which has ECO_BASE, runs only the 1.0 rules.
 ifndef ECO_BASE
 .PHONY: spares spares-base spares-picture signoff-spares
 spares-base: deep-layout
 
-$(STAMPS)/spares_mix: spares-base FORCE
-	$(call stamp,$@,$(DEEP_BUILD)/synth/ftc.v flow/spares/mix.tcl $(SPARES_SCRIPTS),)
-
-$(SPARES_PNR_DIR)/reports/spare_mix.tsv: $(STAMPS)/spares_mix
-	@mkdir -p $(SPARES_PNR_DIR)/logs
-	$(call spares_layout,flow/spares/mix.tcl,$(SPARES_PNR_DIR)/logs/spares_mix.log) > /dev/null
-
-$(STAMPS)/spares_place: $(SPARES_PNR_DIR)/reports/spare_mix.tsv FORCE
-	$(call stamp,$@,$< $(DEEP_BUILD)/pnr/14_finish.odb flow/spares/place.tcl $(SPARES_SCRIPTS),)
-
-$(SPARES_PNR_DIR)/spares_placed.def: $(STAMPS)/spares_place
-	$(call spares_layout,flow/spares/place.tcl,$(SPARES_PNR_DIR)/logs/spares_place.log) > /dev/null
-
-# The tie nets stay on M2 and M3.
-SPARES_ROUTE = ROUTE_NAME=spares ROUTE_NETS="$(SPARES_PREFIX)tie_net_*" ROUTE_LAYERS=M2-M3 ROUTE_THREADS=4 \
-	ROUTE_DEF=$(SPARES_PNR_DIR)/spares_placed.def ROUTE_OUT=$(SPARES_PNR_DIR)/spares_tie_routes.def
-
-$(STAMPS)/spares_route: $(SPARES_PNR_DIR)/spares_placed.def FORCE
-	$(call stamp,$@,$< flow/route_nets.tcl $(FLOW_COMMON),$(SPARES_ROUTE))
-
-$(SPARES_PNR_DIR)/spares_tie_routes.def: $(STAMPS)/spares_route
-	$(call spares_layout,flow/route_nets.tcl,$(SPARES_PNR_DIR)/logs/spares_route.log,$(SPARES_ROUTE)) > /dev/null
-
-$(STAMPS)/spares_finish: $(SPARES_PNR_DIR)/spares_tie_routes.def FORCE
-	$(call stamp,$@,$(SPARES_PNR_DIR)/spares_placed.def $< flow/finish.tcl $(FLOW_COMMON) \
-		$(foreach file,chains.txt pin_order.csv 6_scan_swap.odb,$(DEEP_BUILD)/pnr/$(file)),$(SPARES_FINISH))
-
-$(SPARES_PNR_DIR)/14_finish.odb: $(STAMPS)/spares_finish
-	$(call spares_layout,flow/finish.tcl,$(SPARES_PNR_DIR)/logs/spares_finish.log,$(SPARES_FINISH)) > /dev/null
+$(eval $(call spare_stages,spares,spares-base,$(SPARES_PNR_DIR),$(DEEP_BUILD)))
 
 # The layout of release 3.1 to GDS.
 spares: $(SPARES_PNR_DIR)/14_finish.odb
@@ -753,7 +766,6 @@ signoff-spares: spares
 	$(call spares_make,clock-slews) || status=1; \
 	exit $$status
 endif
-SPARES_PREFIX := spare_
 
 # RELEASE 3.2: METAL-ONLY FIX
 # Release 3.2 is release 3.1's routed database with a fix in the ring node
@@ -885,6 +897,79 @@ signoff-metal: metal spares
 	exit $$status
 endif
 
+# RELEASE 4.0: POWER RECOVERY
+# Release 4.0 is release 3.2's RTL with the patch in lp/, which gates each
+# macro clock to its accesses and each dictionary lane's data registers to
+# its valid slots. The whole flow builds its base layout with release 3.0's
+# settings under build/lp/base, and the spare stages of release 3.1 put
+# spares into it under build/lp/pnr, which is the release.
+LP_BUILD := $(abspath $(BUILD))/lp
+LP_BASE := $(LP_BUILD)/base
+LP_PNR_DIR := $(LP_BUILD)/pnr
+LP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('lp/design.json'))['files']))" 2> /dev/null)
+LP_PATCHES := $(METAL_PATCHES) lp/rtl.patch
+lp_settings = RTL_FILES="$(LP_RTL_FILES)" CCLK_PERIOD=833 BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" \
+	TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 PLACE_ROUTABILITY=1 SYNTH_DIR=$(LP_BASE)/synth ECO_BASE=none
+lp_base_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_BASE)/pnr STAMPS=$(BUILD)/lp/base/stamps \
+	TARGETS_DIR=$(LP_BASE)/targets SCAN_DIR=$(LP_BASE)/scan_shift RESET_X_DIR=$(LP_BASE)/reset_x $(lp_settings) $(1)
+lp_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_PNR_DIR) STAMPS=$(BUILD)/lp/stamps \
+	TARGETS_DIR=$(LP_BUILD)/targets SCAN_DIR=$(LP_BUILD)/scan_shift RESET_X_DIR=$(LP_BUILD)/reset_x $(lp_settings) \
+	TARGETS_DB=$(LP_PNR_DIR)/14_finish.odb SPARE_DB=$(LP_PNR_DIR)/14_finish.odb \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_lp SIGNOFF_CONFIG=signoff/ftc_deep_lp.toml \
+	$(foreach file,14_finish.odb 6_scan_swap.odb,-o $(LP_PNR_DIR)/$(file)) $(1)
+
+$(eval $(call patched_source,lp,$(LP_PATCHES)))
+
+ifndef ECO_BASE
+.PHONY: lp lp-base lp-picture lp-power signoff-lp
+lp-base: lp-source
+	$(call lp_base_make,final)
+
+# Any 1.0 target on the base layout, as make lp-base-TARGET (lp-base-place).
+lp-base-%: lp-source
+	$(call lp_base_make,$*)
+
+$(eval $(call spare_stages,lp_spares,lp-base,$(LP_PNR_DIR),$(LP_BASE)))
+
+# The layout of release 4.0 to GDS.
+lp: $(LP_PNR_DIR)/14_finish.odb
+	$(call lp_make,final)
+
+# Any 1.0 target on release 4.0, as make lp-TARGET (lp-views).
+lp-%: lp
+	$(call lp_make,$*)
+
+# A PNG of the routed release 4.0 layout for the run records.
+lp-picture: lp
+	@mkdir -p $(abspath $(BUILD))/picture
+	BUFFER_MACRO=$(DEEP_MACRO) $(call draw,$(LP_PNR_DIR)/final.def,routed_4_0)
+
+# The workload power of releases 3.2 and 4.0 by unit and class, with the
+# macros' clock edges and accesses, from each one's sign-off. A sign-off
+# folder with a line missing must fail.
+POWER_DIR := $(abspath $(BUILD))/power
+lp-power:
+	@mkdir -p $(POWER_DIR)
+	@$(call expect_failure,tests/cases/power_split_truncated.sh $(abspath $(BUILD))/signoff/ftc_deep_metal $(POWER_DIR)/truncated,$(POWER_DIR)/truncated.log,POWER SPLIT FAIL)
+	@echo "lp-power: the bad case failed as it must"
+	python3 scripts/power_split.py $(abspath $(BUILD))/signoff/ftc_deep_metal --label 3.2 --json $(POWER_DIR)/power_3_2.json
+	python3 scripts/power_split.py $(abspath $(BUILD))/signoff/ftc_deep_lp --label 4.0 --json $(POWER_DIR)/power_4_0.json
+
+# Release 4.0's sign-off and the own checks on its layout, with the spare
+# report. Its frozen check reads release 3.2's final DEF.
+signoff-lp: lp metal
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/ftc_deep_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call lp_make,-k own-checks) || status=1; \
+	$(call lp_make,spare-report) || status=1; \
+	$(call lp_make,port-windows) || status=1; \
+	$(call lp_make,crossing-slacks) || status=1; \
+	$(call lp_make,unit-slacks) || status=1; \
+	$(call lp_make,clock-slews-cases) || status=1; \
+	$(call lp_make,clock-slews) || status=1; \
+	exit $$status
+endif
+
 # SIGN-OFF
 # Rebuilds the layout to GDS where its inputs changed, runs the whole sign-off,
 # the project's own checks with the views and their check, and the port
@@ -905,7 +990,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
 .PHONY: signoff-main
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare signoff-lp
 
 # Release 1.0: the layout to GDS, its sign-off, the own checks and the port
 # windows.

@@ -7,13 +7,14 @@ beats on ``fclk`` and writes a compressed trace of them as byte-aligned
 ports and in the registers, and is written so that a testbench and a
 reference model can be built from it alone. The plan (``doc/plan.rst``)
 gives the implementation. It describes release 1.1 with the command rules
-and the ``ID`` value of release 3.2, the current release. Release 2.0 is the
+and the ``ID`` value of release 3.2. Release 2.0 is the
 same function with ``cclk`` at 1.2 GHz, release 3.0 is release 2.0 with a
-32-flit buffer, release 3.1 is release 3.0 with spare cells, and release 3.2
-is release 3.1 with a fix of the command rules made in metal. Release 1.0
-differs from release 1.1 only in its reset recovery. The sections
-Release 3.2, Release 3.0, Release 2.0 and Release 1.0 at the end list what
-each does otherwise.
+32-flit buffer, release 3.1 is release 3.0 with spare cells, release 3.2
+is release 3.1 with a fix of the command rules made in metal, and release
+4.0, the current release, is release 3.2's function in a new layout that
+takes less power. Release 1.0 differs from release 1.1 only in its reset
+recovery. The sections Release 4.0, Release 3.2, Release 3.0, Release 2.0
+and Release 1.0 at the end list what each does otherwise.
 
 Ports
 -----
@@ -692,6 +693,40 @@ The bound after a ``cclk`` reset follows from the synchronizer depths:
 
 The sum is 4 ``rclk`` cycles and about 13 ns, so 8 ``rclk`` cycles leaves
 more than 2 ``rclk`` cycles of margin, and 18 covers the software transfer.
+
+Release 4.0
+-----------
+
+Release 4.0 has release 3.2's function. Its RTL gates each buffer macro's
+read and write clock to the cycles in which that macro is read or written,
+and clocks each dictionary lane's field and other bytes only when the lane
+takes a valid slot. Nothing of this is seen at the ports or in the
+registers: every port sees each transfer in the same cycle as in release
+3.2, and the testbench of release 3.2 is release 4.0's, unchanged.
+
+``ID`` reads 0x46544302 in both, because bits 7:0 count revisions of the
+function. Software cannot tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Release 3.2
+   * - ports, port timing and pin order
+     - as in release 3.2
+     - as in release 3.1
+   * - register map, command rules and reset rules
+     - as in release 3.2
+     - as in the sections above
+   * - ``ID``
+     - 0x46544302
+     - 0x46544302
+   * - cycle of every port transfer, latency and throughput
+     - as in release 3.2
+     - as in release 3.0
+
+Everything that the table does not list is as in release 3.2.
 
 Release 3.2
 -----------
