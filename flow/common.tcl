@@ -52,6 +52,81 @@ proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
+# WIRES
+# Runs the script on each shape of a wire, with the shape in the first
+# variable and, for a via shape, its via in the second (a tech via, else the
+# block's own), which is NULL on a segment.
+proc foreach_wire_shape {shape_var via_var wire script} {
+    upvar 1 $shape_var shape $via_var via
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        set via NULL
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+        }
+        set code [catch {uplevel 1 $script} result options]
+        if {$code == 3} break
+        if {$code != 0 && $code != 4} {
+            dict incr options -level
+            return -options $options $result
+        }
+    }
+}
+
+# DEF FILES
+# Entries of a section of a DEF's lines, as a dict of name and lines. The
+# file is named only in the message.
+proc section_entries {lines section file} {
+    set entries [dict create]
+    set inside 0
+    set name ""
+    foreach line $lines {
+        if {[regexp "^$section \[0-9\]+ ;" $line]} {
+            set inside 1
+            continue
+        }
+        if {$line eq "END $section"} break
+        if {!$inside} continue
+        if {[regexp {^\s*- (\S+)} $line -> found]} {
+            set name $found
+        }
+        if {$name ne ""} {
+            dict lappend entries $name $line
+        }
+        if {[string match "*;" [string trimright $line]]} {
+            set name ""
+        }
+    }
+    if {!$inside} {
+        fail "$file has no $section section"
+    }
+    return $entries
+}
+
+# DONT TOUCH
+# A DEF keeps no dont_touch marks, so a stage that hands its layout on as a
+# DEF lists them for the finish stage.
+proc write_dont_touch {file} {
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            puts $channel "inst [$inst getName]"
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            puts $channel "net [$net getName]"
+        }
+    }
+    close $channel
+}
+
 # CONSTRAINTS
 # Each query of the constraint files is watched, and a query that finds nothing
 # ends the run, because the exception or budget that it feeds would be lost.

@@ -13,31 +13,6 @@ proc read_lines {file} {
     return $lines
 }
 
-# Entries of a DEF section, as a dict of name and lines.
-proc section_entries {lines section} {
-    set entries [dict create]
-    set inside 0
-    set name ""
-    foreach line $lines {
-        if {[regexp "^$section \[0-9\]+ ;" $line]} {
-            set inside 1
-            continue
-        }
-        if {$line eq "END $section"} break
-        if {!$inside} continue
-        if {[regexp {^\s*- (\S+)} $line -> found]} {
-            set name $found
-        }
-        if {$name ne ""} {
-            dict lappend entries $name $line
-        }
-        if {[string match "*;" [string trimright $line]]} {
-            set name ""
-        }
-    }
-    return $entries
-}
-
 # SPLICE
 # With FINISH_PLACED set, the named nets' entries of that DEF are replaced by
 # their routed entries from the scratch session's DEF, and any via that the
@@ -65,9 +40,9 @@ if {$placed_def eq ""} {
 
     set placed [read_lines $placed_def]
     set routed [read_lines $routed_def]
-    set routed_nets [section_entries $routed NETS]
-    set placed_vias [section_entries $placed VIAS]
-    set routed_vias [section_entries $routed VIAS]
+    set routed_nets [section_entries $routed NETS $routed_def]
+    set placed_vias [section_entries $placed VIAS $placed_def]
+    set routed_vias [section_entries $routed VIAS $routed_def]
 
     set new_vias {}
     dict for {name lines} $routed_vias {
@@ -81,7 +56,6 @@ if {$placed_def eq ""} {
     set spliced {}
     set section ""
     set skipping 0
-    set vias_written 0
     foreach line $placed {
         if {[regexp {^(VIAS|NETS) ([0-9]+) ;} $line -> section count]} {
             if {$section eq "VIAS"} {
@@ -92,7 +66,6 @@ if {$placed_def eq ""} {
         }
         if {$line eq "END VIAS"} {
             lappend spliced {*}$new_vias
-            set vias_written 1
         }
         if {[regexp {^END (\S+)} $line]} {
             set section ""
@@ -129,9 +102,6 @@ if {$placed_def eq ""} {
         if {![dict exists $matched $wanted]} {
             fail "$wanted matches no net of $placed_def"
         }
-    }
-    if {$via_count && !$vias_written} {
-        fail "$placed_def has no VIAS section for the $via_count new vias"
     }
     set channel [open $flow(build)/finish_spliced.def w]
     puts -nonewline $channel [join $spliced "\n"]

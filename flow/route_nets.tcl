@@ -38,8 +38,6 @@ proc chosen {net_name} {
 # HELD NETS
 set held 0
 set nets {}
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[chosen [$net getName]]} {
         lappend nets $net
@@ -49,13 +47,8 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set special [odb::dbSWire_create $net ROUTED]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
+        foreach_wire_shape shape via $wire {
+            if {$via ne "NULL"} {
                 set box [$via getBBox]
                 set x [expr {[$shape xMin] - [$box xMin]}]
                 set y [expr {[$shape yMin] - [$box yMin]}]
@@ -100,13 +93,8 @@ foreach net $nets {
     if {$wire eq "NULL"} {
         fail "net [$net getName] has no wire"
     }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+    foreach_wire_shape shape via $wire {
+        if {$via ne "NULL"} {
             set layer [$via getTopLayer]
         } else {
             set layer [$shape getTechLayer]

@@ -32,15 +32,8 @@ proc wire_layers {net} {
         return {}
     }
     set found [dict create]
-    set shape [odb::dbShape]
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+    foreach_wire_shape shape via $wire {
+        if {$via ne "NULL"} {
             foreach box [$via getBoxes] {
                 set layer [$box getTechLayer]
                 if {$layer ne "NULL" && [$layer getType] eq "CUT"} {

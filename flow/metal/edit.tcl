@@ -100,19 +100,12 @@ dict for {name inst} $spares_used {
     lappend windows [list [expr {$x - [dbu 3.0]}] [expr {$y - [dbu 3.0]}] [expr {$x + [dbu 5.0]}] [expr {$y + [dbu 3.0]}]]
 }
 set m2_blocks {}
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+    foreach_wire_shape shape via $wire {
+        if {$via ne "NULL"} {
             if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
         } elseif {[[$shape getTechLayer] getName] ne "M2"} {
             continue
@@ -213,16 +206,5 @@ dict for {name net} $changed {
 set channel [open $flow(build)/metal_nets.txt w]
 puts $channel [join [lsort [dict keys $changed]] "\n"]
 close $channel
-set channel [open $dir/metal_dont_touch.txt w]
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        puts $channel "inst [$inst getName]"
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        puts $channel "net [$net getName]"
-    }
-}
-close $channel
+write_dont_touch $dir/metal_dont_touch.txt
 write_def $flow(build)/metal_edited.def

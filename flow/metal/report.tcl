@@ -9,33 +9,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dir $flow(build)/reports
 
-proc section_entries {file section} {
-    set entries [dict create]
-    set inside 0
-    set name ""
-    foreach line [read_lines $file] {
-        if {[regexp "^$section \[0-9\]+ ;" $line]} {
-            set inside 1
-            continue
-        }
-        if {$line eq "END $section"} break
-        if {!$inside} continue
-        if {[regexp {^\s*- (\S+)} $line -> found]} {
-            set name $found
-        }
-        if {$name ne ""} {
-            dict append entries $name "$line\n"
-        }
-        if {[string match "*;" [string trimright $line]]} {
-            set name ""
-        }
-    }
-    if {!$inside} {
-        fail "$file has no $section section"
-    }
-    return $entries
-}
-
 # Routing statements of a net entry, each with the layers that it draws on.
 set via_layers [dict create]
 proc layers_of_via {name} {
@@ -59,7 +32,7 @@ proc layers_of_via {name} {
 
 proc statements {entry} {
     set found [dict create]
-    set text [string map {"\n" " "} $entry]
+    set text "[join $entry { }] "
     foreach piece [lrange [regexp -all -inline -indices {(?:ROUTED|NEW) } $text] 0 end] {
         lassign $piece from to
         set rest [string range $text [expr {$to + 1}] end]
@@ -79,9 +52,12 @@ proc statements {entry} {
 }
 
 set base_def [file join $metal(base) final.def]
+set final_def $flow(build)/final.def
+set base_lines [read_lines $base_def]
+set final_lines [read_lines $final_def]
 set listed [read_lines $flow(build)/metal_nets.txt]
-set before [section_entries $base_def NETS]
-set after [section_entries $flow(build)/final.def NETS]
+set before [section_entries $base_lines NETS $base_def]
+set after [section_entries $final_lines NETS $final_def]
 set faults {}
 
 # UNCHANGED
@@ -101,7 +77,7 @@ dict for {name entry} $after {
         lappend faults "net $name is new and outside the edit list"
     }
 }
-set components_same [expr {[section_entries $base_def COMPONENTS] eq [section_entries $flow(build)/final.def COMPONENTS]}]
+set components_same [expr {[section_entries $base_lines COMPONENTS $base_def] eq [section_entries $final_lines COMPONENTS $final_def]}]
 if {!$components_same} {
     lappend faults "the components differ from release 3.1's"
 }

@@ -17,20 +17,7 @@ foreach inst [$block getInsts] {
 }
 
 # DONT TOUCH
-# The DEF that the later stages read keeps no dont_touch marks, so the
-# marked cells and nets of release 3.0 are listed for the finish stage.
-set channel [open $dir/spare_dont_touch.txt w]
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        puts $channel "inst [$inst getName]"
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        puts $channel "net [$net getName]"
-    }
-}
-close $channel
+write_dont_touch $dir/spare_dont_touch.txt
 
 # FREE ROOM
 # Room for a spare is a run of fill cells in a row, away from every macro
@@ -104,18 +91,11 @@ set track_offsets {45 81 117 153 189 225}
 set access_margin 60
 set band 26
 set blocked [dict create]
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+    foreach_wire_shape shape via $wire {
+        if {$via ne "NULL"} {
             set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
             if {"M2" ni $layers} continue
         } elseif {[[$shape getTechLayer] getName] ne "M2"} {
