@@ -835,12 +835,16 @@ metal-%: metal
 	$(call metal_make,$*)
 
 # The leftover cases of release 3.2's testbench must fail on release 3.1's
-# RTL, with their own message; the script exits 0 only then.
+# RTL, and on release 3.2's RTL with each of four faults of the ring node,
+# with their own messages; each script exits 0 only then.
 metal-cases: metal-source
 	@mkdir -p $(METAL_BUILD)/cases
 	@tests/cases/metal_leftover_31.sh $(METAL_BUILD)/cases/leftover_31 > $(METAL_BUILD)/cases/leftover_31.log 2>&1 \
 		|| { tail -20 $(METAL_BUILD)/cases/leftover_31.log; exit 1; }
 	@tail -2 $(METAL_BUILD)/cases/leftover_31.log
+	@tests/cases/metal_leftover_faults.sh $(METAL_BUILD)/cases/leftover_faults > $(METAL_BUILD)/cases/leftover_faults.log 2>&1 \
+		|| { tail -20 $(METAL_BUILD)/cases/leftover_faults.log; exit 1; }
+	@cat $(METAL_BUILD)/cases/leftover_faults.log
 
 # The worst paths through the changed nets, setup at SS and hold at FF, and
 # the snapshot crossing into ring_out_data[1:0], on release 3.1 and release
