@@ -341,6 +341,18 @@ port-windows: $(PNR_DIR)/final.def
 	@tclsh scripts/port_windows.tcl $(SIGNOFF_DIR)/timing/func $(PNR_DIR)/reports $(PNR_DIR)/reports/port_windows.txt
 	@cat $(PNR_DIR)/reports/port_windows.txt
 
+# CLOCK ARRIVALS
+# Each functional domain's mean register arrival at SS, TT and FF, from the
+# sign-off run's parasitics of each corner, for the integration notes.
+clock_arrivals = env ARRIVAL_CORNER=$(1) ARRIVAL_SPEF=$(SIGNOFF_DIR)/parasitics/$(2).spef PNR_DIR=$(PNR_DIR) \
+	$(OPENROAD) -exit -no_init -threads 2 -log $(PNR_DIR)/logs/clock_arrivals_$(1).log flow/clock_arrivals.tcl > /dev/null
+
+clock-arrivals: $(PNR_DIR)/final.def
+	@pids=""; for corner in ss tt ff; do $(call clock_arrivals,$$corner,$$(echo $$corner | tr a-z A-Z)) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h '^ERROR' $(PNR_DIR)/logs/clock_arrivals_*.log; exit 1; fi
+	@cat $(PNR_DIR)/reports/clock_arrivals_ss.txt $(PNR_DIR)/reports/clock_arrivals_tt.txt $(PNR_DIR)/reports/clock_arrivals_ff.txt
+
 # CLOCK SLEWS
 # The slew at every clock pin in each mode and corner, held to the sign-off's
 # limit for ASAP7 clock pins, which it checks at TT only; the tree's buffer
@@ -925,7 +937,7 @@ lp_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_PNR_DIR) STAMPS=$(BUILD)
 $(eval $(call patched_source,lp,$(LP_PATCHES)))
 
 ifndef ECO_BASE
-.PHONY: lp lp-base lp-picture lp-power signoff-lp
+.PHONY: lp lp-base lp-picture lp-power signoff-lp signoff-power
 lp-base: lp-source
 	$(call lp_base_make,final)
 
@@ -971,7 +983,12 @@ signoff-lp: lp metal
 	$(call lp_make,unit-slacks) || status=1; \
 	$(call lp_make,clock-slews-cases) || status=1; \
 	$(call lp_make,clock-slews) || status=1; \
+	$(call lp_make,clock-arrivals) || status=1; \
 	exit $$status
+
+# Release 4.0's power against release 3.2's, once both are signed off.
+signoff-power: signoff-metal signoff-lp
+	$(MAKE) --no-print-directory -j1 lp-power
 endif
 
 # SIGN-OFF
@@ -994,7 +1011,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
 .PHONY: signoff-main
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare signoff-lp
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare signoff-lp signoff-power
 
 # Release 1.0: the layout to GDS, its sign-off, the own checks and the port
 # windows.
