@@ -304,7 +304,7 @@ reset-x: $(PNR_DIR)/final.v
 # The specification's targets that sign-off does not measure, on the routed
 # database, and each target's bad case, which must fail with its own message.
 TARGETS_DIR := $(abspath $(BUILD))/targets
-check_targets = $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/$(1).log)
+check_targets = $(call layout,scripts/check_targets.tcl,$(TARGETS_DIR)/$(1).log,$(CELL_POWER) $(2))
 target_case = $(call expect_failure,env CHECK_CASE=tests/cases/$(1).tcl \
 	$(call check_targets,case_$(1)),$(TARGETS_DIR)/case_$(1).log,$(2))
 
@@ -321,7 +321,12 @@ check-targets-cases: $(PNR_DIR)/6_scan_swap.odb $(PNR_DIR)/14_finish.odb
 	@$(call target_case,clock_root_delayed,func_cclk insertion)
 	@$(call target_case,clock_leaf_delayed,func_cclk skew)
 	@$(call target_case,hold_buffers_over_budget,hold buffers take)
+ifdef CELL_POWER
+	@$(call expect_failure,$(call check_targets,case_cell_power_over,CELL_POWER_LIMIT=1.0 PENDING_FILE=/dev/null),$(TARGETS_DIR)/case_cell_power_over.log,standard-cell power)
+	@echo "check-targets: 7 bad cases failed as they must"
+else
 	@echo "check-targets: 6 bad cases failed as they must"
+endif
 
 # PORT WINDOWS
 # The window of each neighbour's register clock, relative to the block's
@@ -928,10 +933,13 @@ lp_settings = RTL_FILES="$(LP_RTL_FILES)" CCLK_PERIOD=833 BUFFER_MACRO=$(DEEP_MA
 	TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 PLACE_ROUTABILITY=1 SYNTH_DIR=$(LP_BASE)/synth ECO_BASE=none
 lp_base_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_BASE)/pnr STAMPS=$(BUILD)/lp/base/stamps \
 	TARGETS_DIR=$(LP_BASE)/targets SCAN_DIR=$(LP_BASE)/scan_shift RESET_X_DIR=$(LP_BASE)/reset_x $(lp_settings) $(1)
+# The targets check holds the standard cells' share of the sign-off's power
+# to 10% below release 3.2's 29.92 mW.
+LP_CELL_POWER = CELL_POWER_LIMIT=26.9 CELL_POWER_REPORT=$(abspath $(BUILD))/signoff/ftc_deep_lp/report.json PENDING_FILE=signoff/pending
 lp_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_PNR_DIR) STAMPS=$(BUILD)/lp/stamps \
 	TARGETS_DIR=$(LP_BUILD)/targets SCAN_DIR=$(LP_BUILD)/scan_shift RESET_X_DIR=$(LP_BUILD)/reset_x $(lp_settings) \
 	TARGETS_DB=$(LP_PNR_DIR)/14_finish.odb SPARE_DB=$(LP_PNR_DIR)/14_finish.odb \
-	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_lp SIGNOFF_CONFIG=signoff/ftc_deep_lp.toml \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_lp SIGNOFF_CONFIG=signoff/ftc_deep_lp.toml CELL_POWER="$(LP_CELL_POWER)" \
 	$(foreach file,14_finish.odb 6_scan_swap.odb,-o $(LP_PNR_DIR)/$(file)) $(1)
 
 $(eval $(call patched_source,lp,$(LP_PATCHES)))

@@ -333,6 +333,44 @@ if {!$shortest} {
     }
 }
 
+# STANDARD-CELL POWER
+# Release 4.0's target: the sign-off's workload power less the macros', from
+# its report. A miss that signoff/pending lists by the figure's name stays
+# open without failing the check, and a listed figure that is met fails, so
+# that the row is removed.
+if {[info exists ::env(CELL_POWER_LIMIT)]} {
+    set power_report $::env(CELL_POWER_REPORT)
+    if {![file exists $power_report]} {
+        fail "no sign-off report $power_report"
+    }
+    set handle [open $power_report]
+    set text [read $handle]
+    close $handle
+    foreach name {power_mw macro_power_mw} {
+        if {![regexp "\"$name\": *(\[-0-9.eE+\]+)" $text -> figure($name)]} {
+            fail "$power_report has no figure $name"
+        }
+    }
+    set cell_power [format %.3f [expr {$figure(power_mw) - $figure(macro_power_mw)}]]
+    set pending {}
+    if {[file exists $::env(PENDING_FILE)]} {
+        set handle [open $::env(PENDING_FILE)]
+        foreach row [split [read $handle] "\n"] {
+            lappend pending [lindex $row 0]
+        }
+        close $handle
+    }
+    set listed [expr {"standard_cell_power_mw" in $pending}]
+    set met [target standard_cell_power_mw $cell_power $::env(CELL_POWER_LIMIT)]
+    if {$met && $listed} {
+        miss "standard_cell_power_mw is met at $cell_power mW but still listed in $::env(PENDING_FILE)"
+    } elseif {!$met && !$listed} {
+        miss "standard-cell power $cell_power mW is over $::env(CELL_POWER_LIMIT) mW"
+    } elseif {!$met} {
+        lset lines end "[lindex $lines end] (pending)"
+    }
+}
+
 set channel [open $report w]
 puts $channel [join $lines "\n"]
 close $channel
