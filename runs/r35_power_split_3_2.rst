@@ -38,8 +38,8 @@ Split
     macros 67.898 mW: clock pins 46.577, other pins 0.290, leakage 1.031, adder 20.000
     standard cells 29.923 mW, clock network 4.988 mW
     sign-off: power_mw 97.821, macro_power_mw 67.898, clock_power_mw 4.988
-    macro rclk: 11048 cycles, 10717 rising edges and 8673 accesses per macro
-    macro wclk: 9202 cycles, 9202 rising edges and 8387 accesses per macro
+    macro rclk: 11048 cycles, 10717 rising edges and 8673 cycles with the enable high per macro
+    macro wclk: 9202 cycles, 9202 rising edges and 8387 cycles with the enable high per macro
 
 Rows under 0.01 mW (the reset synchronizers, clock muxes and tie cells) are
 left out here. The class sums equal the sign-off's clock, sequential and
@@ -54,16 +54,20 @@ carry 1,202 flits, so that a macro would be read in 44% of the ``cclk``
 cycles and written in 52% of the ``fclk`` cycles. The run's own log says
 ``flits sent 2097`` over 9,204 ns, and the activity agrees: the write
 enable is high in 91.1% of the ``fclk`` cycles (8,387 of 9,202) and the read
-enable in 78.5% of the ``cclk`` cycles (8,673 of 11,048). The link runs at
-its full rate less the SKP gaps, and every beat is written into and read
-from all eight macros, so the accesses are set by the traffic.
+enable in 78.5% of the ``cclk`` cycles (8,673 of 11,048). The read enable
+stays high through a stalled cycle, in which the read stage's gate passes no
+edge, so the reads are fewer: each of the 8,388 beats is read once (release
+4.0's gated read edges, which its assertions tie to the reads, count 8,387
+in run ``r38``). The link runs at its full rate less the SKP gaps, and
+every beat is written into and read from all eight macros, so the accesses
+are set by the traffic.
 
 Each clock pin takes 1.345 pJ on each rising and each falling transition.
 Clocked only on an access, the eight macros save
-8 x 2 x 1.345 pJ x ((10,717 - 8,673) + (9,202 - 8,387)) / 9,203 ns = 6.7 mW,
-not the 22.8 mW of the plan. The macros then take about 61.2 mW with the
-adder, and the block about 91.1 mW with release 3.2's standard cells. The
-goal of 75.0 mW would need the standard cells at about 13.8 mW, less than
+8 x 2 x 1.345 pJ x ((10,717 - 8,387) + (9,202 - 8,387)) / 9,203 ns = 7.4 mW,
+not the 22.8 mW of the plan. The macros then take about 60.5 mW with the
+adder, and the block about 90.5 mW with release 3.2's standard cells. The
+goal of 75.0 mW would need the standard cells at about 14.5 mW, less than
 half of today's 29.9 mW, which no change below reaches.
 
 Changes ranked by measured gain
@@ -76,7 +80,7 @@ Changes ranked by measured gain
      - Estimate from this split
      - Decision
    * - Clock gate on each macro's ``rclk`` and ``wclk``, enabled by the macro's own enable
-     - 6.7 mW (2,044 read and 815 write edges a macro fewer)
+     - 7.4 mW (2,330 read and 815 write edges a macro fewer)
      - Done first.
    * - Dictionary lane data (``resolve_field``, ``resolve_other``, ``pk_field``, ``pk_other``: 1,024 flops, 2.44 mW) clocked only when the lane takes a valid slot
      - about 0.5 mW: their clock runs in 97% of the ``cclk`` cycles, the parser's lane registers in 77%

@@ -266,7 +266,7 @@ def main():
         rising = [activity[f"{name}.{pin}"][0] * duration_ns * 1e-9 / 2 for name in macros]
         enabled = [activity[f"{name}.{enable}"][1] * count for name in macros]
         edges[pin] = {"cycles": count, "edges_per_macro": sum(rising) / len(rising),
-                      "accesses_per_macro": sum(enabled) / len(enabled)}
+                      "enabled_cycles_per_macro": sum(enabled) / len(enabled)}
 
     classes = ["macro clock pins", "macro other", "clock network", "flops", "combinational", "other"]
     total_w = sum(sum(row.values()) for row in split.values())
@@ -286,7 +286,7 @@ def main():
     print(f"sign-off: power_mw {reported_total:.3f}, macro_power_mw {reported_macro:.3f}, clock_power_mw {reported_clock:.3f}")
     for pin, row in edges.items():
         print(f"macro {pin}: {row['cycles']} cycles, {row['edges_per_macro']:.0f} rising edges and "
-              f"{row['accesses_per_macro']:.0f} accesses per macro")
+              f"{row['enabled_cycles_per_macro']:.0f} cycles with the enable high per macro")
     if abs(macro_mw - reported_macro) > 0.01:
         fail(f"macro power {macro_mw:.3f} mW does not match the sign-off's {reported_macro:.3f}")
     if args.json:
