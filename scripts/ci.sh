@@ -84,19 +84,20 @@ finish() {
     count "$1" "$status"
 }
 
-# FUNCTION OF RELEASES 1.0, 1.1, 2.0, 3.0 AND 3.2
+# FUNCTION OF RELEASES 1.0, 1.1, 2.0, 3.0, 3.2 AND 4.0
 # Release 1.0's sources, and the patched copies of the RTL and testbench for
-# the others, each with its own configuration; every run of 2.0, 3.0 and 3.2
-# is at 833 ps. The five runs go side by side on three threads each from the
-# start, beside the flow below, and are reported in order when they end. A
-# run keeps about two of its threads busy on average, so the five and the
-# flow together stay near the 15 cores. The runs are niced, so that the
+# the others, each with its own configuration; every run of 2.0 and later is
+# at 833 ps. The six runs go side by side on three threads each (4.0 on two)
+# from the start, beside the flow below, and are reported in order when they
+# end. A run keeps about two of its threads busy on average, so the six and
+# the flow together stay near the 15 cores. The runs are niced, so that the
 # early sign-off's timing below, which decides the total, gets a core first
 # where other work shares the machine.
 step "release 1.1 patches apply" make eco-source
 step "release 2.0 patches apply" make grade-source
 step "release 3.0 patches apply" make deep-source
 step "release 3.2 patches apply" make metal-source
+step "release 4.0 patches apply" make lp-source
 mkdir -p build/ci
 function_checks=lock,design,bench,coverage,mutants
 niceness=5 start build/ci/function.log \
@@ -114,6 +115,9 @@ deep=$!
 niceness=5 start build/ci/function_metal.log \
     signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only $function_checks -j 3
 metal=$!
+niceness=5 start build/ci/function_lp.log \
+    signoff_step signoff/ftc_deep_lp.toml build/signoff/ci-function-lp --only $function_checks -j 2
+lp=$!
 
 # FLOW THROUGH PLACEMENT
 # The early sign-off is the longest step, and its timing runs on one thread
@@ -131,6 +135,7 @@ finish "release 1.1 function (lock, design, bench, coverage, mutants)" $eco1 bui
 finish "release 2.0 function (lock, design, bench, coverage, mutants)" $grade build/ci/function_1200.log
 finish "release 3.0 function (lock, design, bench, coverage, mutants)" $deep build/ci/function_deep.log
 finish "release 3.2 function (lock, design, bench, coverage, mutants)" $metal build/ci/function_metal.log
+finish "release 4.0 function (lock, design, bench, coverage, mutants)" $lp build/ci/function_lp.log
 finish "early sign-off on the placed design" $early build/ci/early.log
 
 echo "load at end: $(cut -d ' ' -f 1-3 /proc/loadavg)"
