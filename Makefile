@@ -322,7 +322,7 @@ check-targets-cases: $(PNR_DIR)/6_scan_swap.odb $(PNR_DIR)/14_finish.odb
 	@$(call target_case,clock_leaf_delayed,func_cclk skew)
 	@$(call target_case,hold_buffers_over_budget,hold buffers take)
 ifdef CELL_POWER
-	@$(call expect_failure,$(call check_targets,case_cell_power_over,CELL_POWER_LIMIT=1.0 PENDING_FILE=/dev/null),$(TARGETS_DIR)/case_cell_power_over.log,standard-cell power)
+	@$(call expect_failure,$(call check_targets,case_cell_power_over,CHECK_CASE=tests/cases/cell_power_over.tcl CELL_POWER_LIMIT=1.0 PENDING_FILE=/dev/null),$(TARGETS_DIR)/case_cell_power_over.log,standard-cell power)
 	@echo "check-targets: 7 bad cases failed as they must"
 else
 	@echo "check-targets: 6 bad cases failed as they must"
