@@ -945,7 +945,7 @@ lp_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_PNR_DIR) STAMPS=$(BUILD)
 $(eval $(call patched_source,lp,$(LP_PATCHES)))
 
 ifndef ECO_BASE
-.PHONY: lp lp-base lp-picture lp-power signoff-lp signoff-power
+.PHONY: lp lp-base lp-picture lp-power lp-mutant-proofs signoff-lp
 lp-base: lp-source
 	$(call lp_base_make,final)
 
@@ -962,6 +962,10 @@ lp: $(LP_PNR_DIR)/14_finish.odb
 # Any 1.0 target on release 4.0, as make lp-TARGET (lp-views).
 lp-%: lp
 	$(call lp_make,$*)
+
+# The mutant proofs of release 3.0's survivors on release 4.0's RTL.
+lp-mutant-proofs: lp-source
+	$(BUILD)/lp/src/tests/cases/mutants/run.sh $(LP_BUILD)/mutant_proofs
 
 # A PNG of the routed release 4.0 layout for the run records.
 lp-picture: lp
@@ -980,8 +984,9 @@ lp-power:
 	python3 scripts/power_split.py $(abspath $(BUILD))/signoff/ftc_deep_lp --label 4.0 --json $(POWER_DIR)/power_4_0.json
 
 # Release 4.0's sign-off and the own checks on its layout, with the spare
-# report. Its frozen check reads release 3.2's final DEF.
-signoff-lp: lp metal
+# report, and the power split against release 3.2's sign-off, which it
+# follows. Its frozen check reads release 3.2's final DEF.
+signoff-lp: lp metal signoff-metal
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ftc_deep_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call lp_make,-k own-checks) || status=1; \
@@ -992,11 +997,8 @@ signoff-lp: lp metal
 	$(call lp_make,clock-slews-cases) || status=1; \
 	$(call lp_make,clock-slews) || status=1; \
 	$(call lp_make,clock-arrivals) || status=1; \
+	$(MAKE) --no-print-directory -j1 lp-power || status=1; \
 	exit $$status
-
-# Release 4.0's power against release 3.2's, once both are signed off.
-signoff-power: signoff-metal signoff-lp
-	$(MAKE) --no-print-directory -j1 lp-power
 endif
 
 # SIGN-OFF
@@ -1019,7 +1021,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN = flock $(abspath $(BUILD))/signoff.lock signoff run
 .PHONY: signoff-main
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare signoff-lp signoff-power
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-main signoff-eco signoff-grade signoff-deep signoff-spares signoff-metal signoff-compare signoff-lp
 
 # Release 1.0: the layout to GDS, its sign-off, the own checks and the port
 # windows.
