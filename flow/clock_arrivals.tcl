@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corner.tcl]
 
 # Mean, least and most clock arrival at each functional domain's registers in
 # func, at one corner with that corner's sign-off parasitics, for the
@@ -6,25 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 # windows that the port report gives.
 set corner $::env(ARRIVAL_CORNER)
 set spef $::env(ARRIVAL_SPEF)
-if {![dict exists {ss 1 tt 1 ff 1} $corner]} {
-    fail "corner $corner is not ss, tt or ff"
-}
-if {![file exists $spef]} {
-    fail "no parasitics $spef"
-}
-set libs [dict get [list ss $flow(libs) tt $flow(typical_libs) ff $flow(hold_libs)] $corner]
-foreach lib $libs {
-    if {![file exists $lib]} {
-        fail "no library $lib"
-    }
-    read_liberty $lib
-}
-read_lefs
-read_def $flow(build)/final.def
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+open_corner_design $corner $spef func
 
 set dir $flow(build)/reports
 file mkdir $dir

@@ -1,19 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corner.tcl]
 
 # Every bounded crossing of the functional constraints at SS, with its bound
 # and its worst slack, on the final DEF and the sign-off run's parasitics.
 # Sign-off judges the bounds; this lists them for the run records.
 set spef $::env(SLACK_SPEF)
-if {![file exists $spef]} {
-    fail "no parasitics $spef"
-}
-read_libraries
-read_lefs
-read_def $flow(build)/final.def
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+open_corner_design ss $spef func
 
 # Each crossing is named by the register stems at both ends.
 proc stems {cells} {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corner.tcl]
 
 # Three sessions run side by side, so each takes half of the flow's threads.
 set_thread_count [expr {$flow(threads) / 2}]
@@ -14,25 +15,7 @@ file mkdir $dir
 set report $dir/interface_slacks_${mode}_${corner}.txt
 file delete $report
 
-if {![dict exists {ss 1 tt 1 ff 1} $corner]} {
-    fail "corner $corner is not ss, tt or ff"
-}
-if {![file exists $spef]} {
-    fail "no parasitics $spef"
-}
-set libs [dict get [list ss $flow(libs) tt $flow(typical_libs) ff $flow(hold_libs)] $corner]
-foreach lib $libs {
-    if {![file exists $lib]} {
-        fail "no library $lib"
-    }
-    read_liberty $lib
-}
-read_lefs
-read_def $flow(build)/final.def
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+open_corner_design $corner $spef $mode
 
 # INTERFACES
 # Inputs are timed from their ports and outputs to theirs, so that a register

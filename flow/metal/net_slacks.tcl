@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. corner.tcl]
 
 # The worst path through each net that the metal fix changes, setup at SS or
 # hold at FF in functional mode, and the snapshot crossing into the two read
@@ -13,23 +14,11 @@ foreach file [list $spef $nets_file $flow(build)/final.def] {
         fail "$file is missing"
     }
 }
-if {$corner eq "ss"} {
-    read_libraries
-    set delay max
-} elseif {$corner eq "ff"} {
-    foreach lib $flow(hold_libs) {
-        read_liberty $lib
-    }
-    set delay min
-} else {
+if {$corner ni {ss ff}} {
     fail "SLACK_CORNER is $corner, not ss or ff"
 }
-read_lefs
-read_def $flow(build)/final.def
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+set delay [expr {$corner eq "ss" ? "max" : "min"}]
+open_corner_design $corner $spef func
 
 proc worst {ends} {
     if {![llength $ends]} {
