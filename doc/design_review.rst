@@ -18,8 +18,10 @@ plan of release 3.1, the spare cells, was reviewed once more and gave four
 cases. They are numbered S1 to S4 in a table of their own below, apart from
 the second review's S1 to S6. The plan of release 3.2, a fix of the ring
 node's command rules made in metal on release 3.1, gave cases F1 to F5 in a
-last table, and F6 is a smaller point from the same reading. F7 and F8 are
-faults that the directed case of F4 found in run ``r30``.
+table of their own, and F6 is a smaller point from the same reading. F7 and
+F8 are faults that the directed case of F4 found in run ``r30``. The plan
+of release 4.0, the power recovery, gave cases W1 to W5 in the last table.
+W6 is a fault of the plan's premise that its first measurement showed.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +557,90 @@ Metal-only fix (release 3.2)
      - A held command also waits while the core is in reset.
      - bench ``test=reset_rclk`` (the directed case with a ``cclk`` reset),
        run ``r30``
+
+Power recovery (release 4.0)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The core pipeline's tree is gated when the buffer is empty. The
+       reader moves its pointer when it starts a flit, so with one flit
+       waiting the pointers show the buffer empty while beats 1 to 3 and
+       all four groups are still in the pipeline. The last flit of a burst
+       never leaves, and at link rate its last word leaves about 18 cycles
+       after its first read, past the 15-cycle latency bound.
+     - high
+     - A gate nearer the pipeline's root may open only while the read
+       stage, every stage's valid flag from the parser to the egress FIFO
+       and the buffer are all empty, and never gates the synchronizers,
+       reset logic, counters or command transfer. Release 4.0 builds no
+       such gate: at 91% of link rate the pipeline is never empty while
+       traffic runs, so its measured gain is near zero (run ``r35``).
+     - the locked testbench on the 4.0 copy with its latency assertion and
+       deadlock check (run ``r36``), and on both netlists in the sign-off
+       (run ``r38``)
+   * - W2
+     - The estimate set the gated macros' clock energy against their whole
+       47.9 mW and left out their leakage (1.03 mW) and data and address
+       pins (about 2 mW), so the block would take about 75.4 mW before
+       any standard-cell saving.
+     - high
+     - The estimate keeps leakage and pin energy and says that the goal
+       needs the standard-cell target as well.
+     - the power record of releases 3.2 and 4.0 (runs ``r35`` and
+       ``r38``); W6 changes the estimate again
+   * - W3
+     - Holding each lane's field at the five banks that do not use it
+       takes 1,536 AND2 gates (134 um2) or a register copy a bank
+       (467 um2), while release 3.0's 53.09% leaves about 77 um2 below
+       53.5%.
+     - medium
+     - That candidate is dropped, and logic added for power is paid for
+       within the band.
+     - the targets check's starting utilization on the 4.0 layout, 53.19%
+       (run ``r38``)
+   * - W4
+     - The sign-off draws mutants with assertions removed, so an assertion
+       of the gates' intent catches none, and a mutant that holds a macro
+       gate open gives extra edges that no port shows.
+     - medium
+     - Each macro gate's enable is the net on the macro's own ``ren_in``
+       or ``wen_in``, with no logic of its own, so a fault there also
+       changes the macro's accesses. The draw runs on the 4.0 RTL before
+       the layout.
+     - the mutants of the 4.0 copy, 27 of 30 and 18 of 20 with no survivor
+       in the gating (run ``r36``), and in the sign-off (run ``r38``)
+   * - W5
+     - Release 4.0 builds new trees, so each domain's mean register arrival
+       moves. A ring neighbour balanced to release 3.2, whose window starts
+       at -10.4 ps, fails hold if the ``rclk`` mean rises by more than
+       10.4 ps while 4.0 is called a drop-in.
+     - medium
+     - The integration notes give each domain's mean arrival at SS, TT and
+       FF for both releases, and say that the chip balances to release
+       4.0's figures.
+     - the clock arrival report and port windows of release 4.0 (run
+       ``r38``), in the integration notes
+   * - W6
+     - The plan took the workload to carry 1,202 flits, so that a macro is
+       read in 44% of the ``cclk`` cycles and written in 52% of the
+       ``fclk`` cycles. The run carries 2,097 flits: each macro is written
+       in 91% of the ``fclk`` cycles and read 8,387 times in 11,048
+       ``cclk`` cycles. Gating the macro clocks to their accesses saves
+       7.4 mW, not 22.8 mW, and the block stays near 90 mW, so the goal of
+       75.0 mW would need the standard cells at about 14.5 mW.
+     - high
+     - None within the plan. The gates are built, the standard cells get
+       the changes that the measurement ranks, and the power goal and the
+       standard-cell target stay listed with their best figures after
+       three attempts.
+     - the power split of release 3.2 (run ``r35``) and the three attempts
+       on release 4.0 (runs ``r38`` to ``r40``)

@@ -479,6 +479,99 @@ Releases 3.1 and 3.2 share their base layers, so software tells them apart
 by the revision in ``ID`` byte 0 (bits 7:0), which is 0x01 for releases 1.0
 to 3.1 and 0x02 for release 3.2.
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.2's function in a new layout that takes less
+power: each buffer macro's read and write clocks are gated to the cycles in
+which that macro is accessed, and the dictionary's lane data registers are
+clocked only on valid slots. The outline, pins and pin order are release
+3.2's, and the LEF and ``pin_order.csv`` from ``make lp-views`` are
+byte-equal to release 3.2's. Every mask changes. The views are under
+``build/lp/pnr``.
+
+Release 4.0 is a drop-in for release 3.2 by LEF, pins and function, but not
+by clock arrival. Its clock trees are new, so each domain's mean register
+arrival moves, and the chip balances its clocks to release 4.0's figures
+below, not to release 3.2's. Both columns come from the project's clock
+arrival report on each release's sign-off parasitics (runs ``r33`` and
+``r41``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain and corner
+     - Release 3.2 (ps)
+     - Release 4.0 (ps)
+     - Difference (ps)
+   * - ``cclk`` at SS
+     - 257.4
+     - 260.2
+     - +2.8
+   * - ``cclk`` at TT
+     - 190.6
+     - 193.9
+     - +3.3
+   * - ``cclk`` at FF
+     - 153.9
+     - 157.1
+     - +3.2
+   * - ``fclk`` at SS
+     - 257.1
+     - 259.4
+     - +2.3
+   * - ``fclk`` at TT
+     - 191.7
+     - 191.9
+     - +0.2
+   * - ``fclk`` at FF
+     - 154.9
+     - 154.0
+     - -0.9
+   * - ``rclk`` at SS
+     - 252.1
+     - 265.6
+     - +13.5
+   * - ``rclk`` at TT
+     - 186.7
+     - 195.0
+     - +8.3
+   * - ``rclk`` at FF
+     - 149.3
+     - 154.6
+     - +5.3
+
+The interface windows of release 4.0, in the form of the section Interface
+windows, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Window of the neighbour's clock
+   * - ingress bus (in)
+     - -14.7 to +241.3 ps
+   * - ``egr_ready`` (in)
+     - -63.4 to +24.6 ps
+   * - egress outputs
+     - -105.1 to +25.9 ps
+   * - ring inputs
+     - -16.0 to +5,054.5 ps
+   * - ring outputs
+     - -5,725.0 to +48.3 ps
+
+``ID`` reads 0x46544302 in both releases, so software cannot tell 4.0 from
+3.2. The saving of the macros' clocks is an estimate from their typical
+view, which charges a disabled clock edge as much as an access. The
+workload takes 89.93 mW in release 4.0 against 97.82 mW in release 3.2,
+above the goal of 75.0 mW, which stays open (README, Status).
+
+The ``rclk`` mean rises most, by 13.5 ps at SS and 5.3 ps at FF. A ring
+neighbour still balanced to release 3.2 is then 5.3 ps early at FF against
+release 4.0's ring window of -16.0 ps, so its hold still holds, but the
+ring's setup side and the other windows assume the chip's clocks at
+release 4.0's means.
+
 Build commands
 --------------
 

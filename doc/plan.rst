@@ -1129,6 +1129,85 @@ release 3.1's, net by net and mask by mask.
 
 The masks that change are M1, V1, M2, V2, M3, V3 and M4.
 
+Power recovery after release 3.2
+--------------------------------
+
+Release 4.0 is release 3.2's function in a new layout of release 3.2's
+outline, ports and pin order. Its RTL is the 3.2 copy with
+``lp/rtl.patch``. The configuration ``ftc_deep_lp`` includes release 3.0's
+limits and adds the goal of 75.0 mW on the workload, and the targets check
+holds the standard cells to 26.9 mW, 10% below release 3.2.
+
+Measured split
+~~~~~~~~~~~~~~
+
+``scripts/power_split.py`` sums the sign-off's power table by unit and by
+class and counts the macros' clock edges. On release 3.2 (run ``r35``) the
+workload takes 97.82 mW: 67.90 mW in the macros (46.58 mW of it on their
+clock pins and 20.0 mW of adder) and 29.92 mW in the standard cells, of
+which 4.99 mW is the clock network, 11.87 mW flops and 13.06 mW logic. The
+dictionary takes 9.7 mW and the packer 7.4 mW.
+
+The workload carries 2,097 flits in 9,203 ns, so each macro is written in
+91% of the ``fclk`` cycles and read 8,387 times in 11,048 ``cclk`` cycles.
+A macro takes 1.345 pJ on each clock transition, enabled or not, so gating
+its clocks to its accesses saves 7.4 mW. The review's estimate rested on
+1,202 flits and 22.8 mW (review W6).
+
+Changes and their gains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gain on the workload
+     - Run
+   * - A clock gate on each macro's read and write clock
+     - 7.35 mW (macro clock pins 46.58 to 39.23 mW)
+     - ``r38``
+   * - The dictionary's lane field and other bytes clocked only on a valid
+       slot, one gate a lane in each of the two stages
+     - 0.35 mW of flops, 0.44 mW of standard cells with the new gates
+     - ``r38``
+   * - Each 16-byte slice of an accumulator word clocked only when written
+       or shifted
+     - 0.08 mW, within the spread between placements
+     - ``r39``
+   * - Setup slack given to smaller cells after the tree
+     - -0.31 mW, so not kept
+     - ``r40``
+
+Each macro gate sits in ``ftc_buffer_ram`` beside its macro's clock pins.
+The read gate takes the read stage's gated clock and is enabled by
+``read_enable``, the net on ``ren_in``; the write gate takes ``fclk`` and is
+enabled by ``write_enable``, the net on ``wen_in``. Both are opened by
+``scan_en``, and both enables come from reset registers or ports. When a
+gate is closed the macro holds its read data, as on a stall. A gate nearer
+the pipeline's root was not built, because at link rate the pipeline is
+never empty while traffic runs (review W1).
+
+The synthesized netlist adds 24 clock gates and 12 more for the slices,
+and 19.6 um2 against release 3.2's 9,187.9 um2. The targets check counts a
+starting utilization of 53.2%, inside the band that release 3.0's 53.09%
+leaves below 53.5% (review W3).
+
+Release 4.0 takes 89.93 mW, 60.54 mW in the macros and 29.40 mW in the
+standard cells (run ``r39``). Both the goal and the standard-cell target
+stay in ``signoff/pending``: the macros alone take 60.5 mW by their typical
+view, and the standard cells' clock tree, wide pipeline registers and
+compare logic run in most cycles at link rate.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built anew by release 3.0's stage with the 16 macro gates
+as sinks of their domain's tree, and each macro clock pin lies within 15 ps
+of its tree's mean. Placement also spreads cells by routing demand,
+because release 4.0's first netlist left one M2 edge of the dictionary
+over capacity (run ``r37``). Each domain's mean register arrival moves
+against release 3.2, and the integration notes give both.
+
 Scan
 ----
 
