@@ -87,9 +87,8 @@ finish() {
 # FUNCTION OF RELEASES 1.0, 1.1, 2.0, 3.0, 3.2 AND 4.0
 # Release 1.0's sources, and the patched copies of the RTL and testbench for
 # the others, each with its own configuration; every run of 2.0 and later is
-# at 833 ps. The six runs go side by side on three threads each (4.0 on two)
-# from the start, beside the flow below, and are reported in order when they
-# end. A run keeps about two of its threads busy on average, so the six and
+# at 833 ps. The six runs go side by side on three threads each from the
+# start, beside the flow below, and are reported in order when they end. A run keeps about two of its threads busy on average, so the six and
 # the flow together stay near the 15 cores. The runs are niced, so that the
 # early sign-off's timing below, which decides the total, gets a core first
 # where other work shares the machine.
@@ -116,7 +115,7 @@ niceness=5 start build/ci/function_metal.log \
     signoff_step signoff/ftc_deep_metal.toml build/signoff/ci-function-metal --only $function_checks -j 3
 metal=$!
 niceness=5 start build/ci/function_lp.log \
-    signoff_step signoff/ftc_deep_lp.toml build/signoff/ci-function-lp --only $function_checks -j 2
+    signoff_step signoff/ftc_deep_lp.toml build/signoff/ci-function-lp --only $function_checks -j 3
 lp=$!
 
 # FLOW THROUGH PLACEMENT
