@@ -586,7 +586,7 @@ Power recovery (release 4.0)
        traffic runs, so its measured gain is near zero (run ``r35``).
      - the locked testbench on the 4.0 copy with its latency assertion and
        deadlock check (run ``r36``), and on both netlists in the sign-off
-       (run ``r38``)
+       (runs ``r38`` and ``r41``)
    * - W2
      - The estimate set the gated macros' clock energy against their whole
        47.9 mW and left out their leakage (1.03 mW) and data and address
@@ -596,7 +596,7 @@ Power recovery (release 4.0)
      - The estimate keeps leakage and pin energy and says that the goal
        needs the standard-cell target as well.
      - the power record of releases 3.2 and 4.0 (runs ``r35`` and
-       ``r38``); W6 changes the estimate again
+       ``r41``); W6 changes the estimate again
    * - W3
      - Holding each lane's field at the five banks that do not use it
        takes 1,536 AND2 gates (134 um2) or a register copy a bank
@@ -605,8 +605,8 @@ Power recovery (release 4.0)
      - medium
      - That candidate is dropped, and logic added for power is paid for
        within the band.
-     - the targets check's starting utilization on the 4.0 layout, 53.19%
-       (run ``r38``)
+     - the targets check's starting utilization on the 4.0 layout, 53.18%
+       (run ``r41``)
    * - W4
      - The sign-off draws mutants with assertions removed, so an assertion
        of the gates' intent catches none, and a mutant that holds a macro
@@ -617,7 +617,7 @@ Power recovery (release 4.0)
        changes the macro's accesses. The draw runs on the 4.0 RTL before
        the layout.
      - the mutants of the 4.0 copy, 27 of 30 and 18 of 20 with no survivor
-       in the gating (run ``r36``), and in the sign-off (run ``r38``)
+       in the gating (run ``r36``), and in the sign-off (run ``r41``)
    * - W5
      - Release 4.0 builds new trees, so each domain's mean register arrival
        moves. A ring neighbour balanced to release 3.2, whose window starts
@@ -628,7 +628,7 @@ Power recovery (release 4.0)
        FF for both releases, and say that the chip balances to release
        4.0's figures.
      - the clock arrival report and port windows of release 4.0 (run
-       ``r38``), in the integration notes
+       ``r41``), in the integration notes
    * - W6
      - The plan took the workload to carry 1,202 flits, so that a macro is
        read in 44% of the ``cclk`` cycles and written in 52% of the

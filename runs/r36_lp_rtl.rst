@@ -71,6 +71,16 @@ That check only makes sure that the case has made its leftover, and the
 specification leaves busy free there, so mutant 6 stays listed as not
 killed by a functional check.
 
+The final RTL, with the accumulator slices of run ``r39`` and the
+assertion arming of ``568e9a7``, had the same draw in the sign-off of run
+``r41``: 27 of 30 and 18 of 20, lines 99.74% (757 of 759), branches
+99.26%. The five survivors are the same faults, numbered 13, 22, 26, 92 and
+104 there because the slices moved the draw, and mutant 6 is again caught
+only by ``F4 setup``. The reset-x run of the first RTL failed on the gate
+assertions before any reset, because a four-state start gave the clocks
+unknown edges; the assertions now start after each side's first reset, and
+the synthesized netlist did not change (``aa53b412``).
+
 Mutant proofs
 -------------
 
