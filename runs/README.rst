@@ -320,6 +320,86 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r35_power_split_3_2``
+     - ``93255fb``
+     - power split of release 3.2's sign-off (``r33``): 97.82 mW, macros 67.90
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``r36_lp_rtl``
+     - ``f97c75a``
+     - release 4.0 RTL: bench, mutants 27 of 30, coverage, mutant proofs
+     -
+     -
+     -
+     -
+     -
+     - 50,440 (synthesis)
+     - 9,210 (synthesis)
+   * - ``r37_lp_layout``
+     - ``f97c75a``
+     - release 4.0 layout; first global route 1 edge over, placement by routing demand
+     - +36.3
+     - 0.0
+     - 6.6
+     - 1, then 0
+     - 0
+     - 60,475
+     - 8,568
+   * - ``r38_lp_attempt_1``
+     - ``f97c75a``
+     - whole sign-off, power 90.01 mW against 75.0
+     - 39.2
+     - 0.0
+     - 7.4
+     - 0
+     - 0
+     - 60,475
+     - 8,568
+   * - ``r39_lp_attempt_2``
+     - ``321a87e``
+     - accumulator slice gates; power and slack only, 89.93 mW
+     - 26.0
+     - 0.0
+     - 9.4
+     - 0
+     - 0
+     - 59,725
+     - 8,521
+   * - ``r40_lp_attempt_3``
+     - ``321a87e`` and a flow setting not kept
+     - power recovery after the tree; power and slack only, 90.24 mW
+     - 32.1
+     - 0.0
+     - 8.8
+     - 0
+     - 0
+     - 59,752
+     - 8,598
+   * - ``r41_lp_signoff``
+     - ``568e9a7``, record ``160fbb6``
+     - release 4.0 sign-off and own checks in the checkout, on ``r39``'s layout
+     - 26.0
+     - 0.0
+     - 9.4
+     - 0
+     - 0
+     - 59,725
+     - 8,521
+   * - ``r42_cleanup_3_2``
+     - ``765fbbe``, ``a87561d``
+     - repeated code merged, 3.0 to 3.2 at their checksums; leftover bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -334,11 +414,64 @@ under ``ftc_deep``, those of ``r26``, which ``r29`` repeated, under
 ``ftc_deep_metal``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
 
+Release 1.1 targets
+-------------------
+
+The targets of release 1.1, from runs ``r12`` and ``r13``, which the README's
+table no longer carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+   * - setup, ``func`` at SS
+     - +107.2 ps
+   * - hold, both modes, SS, TT and FF
+     - +6.9 ps
+   * - TT hold check, ``func`` and ``shift``
+     - +10.5, +8.4 ps
+   * - throughput, depth, latency
+     - 3.999 cycles a flit, 18 flits (16-flit buffer), assertion holds
+   * - size, starting utilization
+     - 49,953 cells, 52.9%
+   * - insertion at SS, latest register (``sclk``)
+     - 290.3 ps
+   * - skew at SS, ``func`` and ``shift``
+     - 28.5, 52.1 ps
+   * - clock slew at SS, clock pins
+     - 72.6 ps at five pins
+   * - hold buffers, SLVT share
+     - 2.94%, 2.2%
+   * - scan
+     - 632 to 638 flops a chain
+   * - static IR drop, DRC
+     - 1.68%, 0
+
 Open items
 ----------
 
-These items stay open after release 3.2. None of them stands in
+These items stay open after release 4.0. Only the first two stand in
 ``signoff/pending``.
+
+- Release 4.0's power goal: 89.93 mW on the workload against 75.0 mW
+  (``r39_lp_attempt_2``, the best of ``r38`` to ``r40``). Every beat is
+  written into and read from all eight macros, so with their clocks gated
+  to their accesses the macros still take 39.2 mW on their clock pins and
+  60.5 mW with the adder (``r35_power_split_3_2``, design review W6).
+- Release 4.0's standard-cell power: 29.40 mW against 26.9 mW. The three
+  attempts moved it by -0.44, -0.09 and +0.31 mW. The clock tree (4.6 mW),
+  the wide pipeline registers, which load in most cycles at link rate, and
+  the dictionary's compare logic (6.3 mW) set it, and holding the lane
+  fields at the banks that do not use them needs more area than the 53%
+  band leaves (review W3).
+- Release 4.0's power figures rest on the macros' typical view, which
+  charges a gated-off clock edge as much as an access, so the macros'
+  share and its saving are estimates. The ``shift`` skew over the three
+  trees moved from 50.3 to 52.7 ps and the ``egr_ready`` setup from 34.9 to
+  24.6 ps (the writer's window still holds +20 ps). The accumulator slice
+  gates of ``r39`` save nothing measurable but stay in the RTL, because
+  their layout had the lowest power.
 
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
@@ -355,6 +488,9 @@ These items stay open after release 3.2. None of them stands in
   are one-cycle induction checks, a method the earlier proofs did not use.
   A port width mismatch in a proof harness now fails the job's read
   (``r27``). The proofs of 1.0 to 2.0 were not run again, only their reads.
+  The 4.0 copy has the same survivors (``r36_lp_rtl``); mutant 6 is again
+  caught only by the directed case's setup check, and survivor 13 now sits
+  on a macro pin whose read clock the same net gates.
 - Testbench limits since 1.1. After an ``fclk`` reset alone no flit is
   refused, so a refused count above 0 is checked only after core resets.
   ``egr_ready`` at the fourth edge after a core reset is seen only as
@@ -416,14 +552,10 @@ These items stay open after release 3.2. None of them stands in
   random simulation in a scratch script that is not kept; the sign-off's
   ``equiv`` check proves the edit. The holds of ``shift`` at SS and TT
   moved by 0.42 and 0.40 ps, on ``ring_in_data[11]``, for a cause not
-  traced. The directed case's ``F4 leftover`` messages were not seen to
-  fail on a bad input after its rework. The ring node's spare cluster is no
-  longer complete after the fix (one NAND2, INV and AOI21 short); the reach
-  over the spares left is reported, not checked. The report of the slacks
-  through the changed nets has no bad case, since it judges nothing.
-- Repeated code. The duplicates listing shows the via-shape loop of
-  ``flow/route_nets.tcl`` again in ``flow/metal/edit.tcl``,
-  ``flow/metal/common.tcl`` and ``flow/spares/place.tcl``, and the DEF
-  section reader of ``flow/finish.tcl`` again in ``flow/metal/report.tcl``.
-  They were not merged, because the release run ``r33`` had started on the
-  scripts as they are.
+  traced. The ring node's spare cluster is no longer complete after the fix
+  (one NAND2, INV and AOI21 short); the reach over the spares left is
+  reported, not checked. The report of the slacks through the changed nets
+  has no bad case, since it judges nothing. Of the directed case's
+  leftover messages, ``F4 leftover model`` cannot be reached by an RTL
+  fault, and the snapshot message's branch for a read that never happens
+  was not tried (``r42_cleanup_3_2``).
