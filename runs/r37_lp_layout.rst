@@ -110,8 +110,8 @@ tree's 307.1 ps, where release 3.2 had 265.9 and 299.5 ps. The
 targets check passes it (72.8 of 80 ps), and it is the figure nearest its
 limit in this layout.
 
-The 16 macro gates stand beside their macros' clock pins, 0.3 to 2 um
-from the macro edge at y = 39 to 41 um, and each macro clock pin lies
+The 16 macro gates stand beside their macros' clock pins, within about
+3 um of the macro's pin edge at y = 38.6 to 40.5 um, and each macro clock pin lies
 within +1.2 to +15.0 ps of its tree's mean insertion after the tree
 (limit 80 ps). The spare stage placed 32 clusters with 506 cells and their
 ties (release 3.1: 33 clusters); five clusters moved up to 4.05 um for room.
