@@ -84,6 +84,22 @@ the synthesized netlist did not change (``aa53b412``).
 Mutant proofs
 -------------
 
-The proofs of the earlier survivors were run on the 4.0 copy with its own
-harness (``build/lp/src/tests/cases/mutants/run.sh``), one job at a time.
-Their results stand in the section below once the run has ended.
+``make lp-mutant-proofs`` ran the proofs of the earlier survivors on the
+final 4.0 copy (commit ``568e9a7``) with its own harness, one job at a time
+on one thread, beside the release run, in about two hours::
+
+    pass ingress: PASS as expected, 7 s
+    pass egress: PASS as expected, 269 s
+    pass packer_26: PASS as expected, 3300 s
+    pass packer_91: PASS as expected, 1854 s
+    pass packer_104: PASS as expected, 1337 s
+    pass buffer_13: PASS as expected, 65 s
+    pass dictionary_13: PASS as expected, 56 s
+    pass packer_13: PASS as expected, 172 s
+    16 passed, 0 failed
+
+Every bad case of the harness failed as it must. So survivors 22 and 23
+(the ingress beat bit), 26 and 27 (the packer's select constant), 92 and
+104 (the accumulator's shift and write selects, with the slice gates in
+place) and 13 (the read enable held at 1 on macro 0) are each proved to
+change nothing at the ports on the 4.0 RTL. Mutant 6 stays listed.
