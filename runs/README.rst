@@ -488,9 +488,10 @@ These items stay open after release 4.0. Only the first two stand in
   are one-cycle induction checks, a method the earlier proofs did not use.
   A port width mismatch in a proof harness now fails the job's read
   (``r27``). The proofs of 1.0 to 2.0 were not run again, only their reads.
-  The 4.0 copy has the same survivors (``r36_lp_rtl``); mutant 6 is again
-  caught only by the directed case's setup check, and survivor 13 now sits
-  on a macro pin whose read clock the same net gates.
+  The 4.0 copy has the same survivors, and every proof passes on it
+  (``r36_lp_rtl``); mutant 6 is again caught only by the directed case's
+  setup check, and survivor 13 now sits on a macro pin whose read clock the
+  same net gates.
 - Testbench limits since 1.1. After an ``fclk`` reset alone no flit is
   refused, so a refused count above 0 is checked only after core resets.
   ``egr_ready`` at the fourth edge after a core reset is seen only as
