@@ -400,6 +400,26 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r43_release_4_0``
+     - ``29ae25a``, fresh clone
+     - release run: ``make signoff`` with the release bars for 1.0 to 4.0, 4.0 fails on its open goal
+     - 26.0
+     - 0.0
+     - 9.4
+     - 0
+     - 0
+     - 59,725
+     - 8,521
+   * - ``r44_ci_time``
+     - ``29ae25a``, fresh clone
+     - CI with the 4.0 copy beside ``r43``: 15 passed in 1,311 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
