@@ -109,8 +109,14 @@ crossing rclk [get_cells u_ring.cmd_toggle*] [get_cells u_counters.toggle_sync.s
 crossing rclk [get_cells u_ring.ring_in_reset*] [get_cells u_counters.ring_reset_sync.stage1*]
 
 # held command and settings, rclk to cclk, taken while the request toggle differs
+# The take also clears the core's wait for settings. Release 4.0 bounds that
+# flag too; the releases before it keep the constraints that they shipped with.
+set settings_ends [get_cells {u_counters.cfg_pending* u_counters.cfg_enable* u_counters.cfg_map*}]
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) >= 4.0} {
+    set settings_ends [concat $settings_ends [get_cells u_counters.settings_wanted*]]
+}
 crossing rclk [get_cells {u_ring.cmd_apply* u_ring.cmd_snapshot* u_ring.cmd_enable* u_ring.cmd_map*}] \
-    [concat [get_cells {u_counters.cfg_pending* u_counters.cfg_enable* u_counters.cfg_map*}] \
+    [concat $settings_ends \
         [get_pins u_counters.snapshot_gate.u_cell/ENA]]
 
 # acknowledge toggle and core reset flag, cclk to rclk
