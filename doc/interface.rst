@@ -697,15 +697,78 @@ more than 2 ``rclk`` cycles of margin, and 18 covers the software transfer.
 Release 4.0
 -----------
 
-Release 4.0 has release 3.2's function. Its RTL gates each buffer macro's
-read and write clock to the cycles in which that macro is read or written,
-and clocks each dictionary lane's field and other bytes only when the lane
-takes a valid slot. Nothing of this is seen at the ports or in the
-registers: every port sees each transfer in the same cycle as in release
-3.2, and the testbench of release 3.2 is release 4.0's, unchanged.
+Release 4.0 has release 3.2's function with three repairs in the reset
+handshakes. Its RTL also gates each buffer macro's read and write clock to
+the cycles in which that macro is read or written, and clocks each
+dictionary lane's field and other bytes only when the lane takes a valid
+slot. The gating is not seen at the ports or in the registers. The repairs
+are seen only around resets, as described below, and every other port
+transfer comes in the same cycle as in release 3.2. The testbench of release
+4.0 is release 3.2's with a test of each repair, and its command cases after
+overlapping resets expect what this section gives.
 
 ``ID`` reads 0x46544302 in both, because bits 7:0 count revisions of the
 function. Software cannot tell the two apart.
+
+Command crossing at an ``rclk`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``rclk`` reset clears both ends of the command crossing. The node raises
+its reset flag at the first ``rclk`` edge of its reset and clears its
+request toggle from the second. From the cycle in which the core sees the
+flag until the cycle in which it sees the flag fall, the core holds its
+answer at 0 and takes no command, in or out of its own reset. At all other
+times its answer follows the request, also in reset, where a command is
+taken without effect. The node therefore sends the core no new request
+during an ``rclk`` reset. While both clocks run, a transfer in flight when
+the reset begins ends within the reset's minimum length, taken by the core
+or not, and no transfer is in flight when the node leaves reset, whatever
+``cclk`` reset overlaps it. ``STATUS.busy`` reads 0 at the fourth rising edge
+of ``rclk`` after ``rclk_rst_n`` rises.
+
+The node's apply starts at that edge unless ``STATUS.core_in_reset`` reads 1
+there. A ``COMMAND`` write after it then has the outcome that the table under
+Commands and status gives:
+
+- With the node's apply in flight, the command is held. A ``cclk`` reset
+  that takes the apply without effect arms the node again, and the held
+  command waits until the core has left reset and taken the repeated apply.
+  Busy stays 1 from the write and falls once, after the held command's
+  transfer.
+- With ``STATUS.core_in_reset`` at 1 at the fourth edge, the node owes an
+  apply that it cannot start yet and busy reads 0. A command written then
+  starts at once and is taken without effect, like any command that reaches
+  the core in reset, and the node's apply follows once the core has left
+  reset.
+
+In release 3.2 the core clears its answer while it is in reset and still
+sees the node's reset flag, and the node clears its toggle only while it
+sees the core in reset during its own reset. When a ``cclk`` reset falls
+shortly after ``rclk_rst_n`` rises, the two can disagree. A transfer is then
+left over, or, with the toggle at 1, the node's apply at the fourth edge
+ends at its start in the node's view, busy reads 0 at the fifth edge, and a
+snapshot written there reaches the core in reset and is lost.
+
+Snapshot registers at a ``cclk`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``cclk`` reset leaves the snapshot registers unchanged. ``HIT_LO`` to
+``DROP_HI`` read 0 from the ``rclk`` cycle in which ``STATUS.core_in_reset``
+reads 1 until the next snapshot has been taken, and a read in an earlier
+cycle returns the last snapshot. In release 3.2 the core clears the
+registers at the third ``cclk`` edge after the fall, while the node can
+still read them, so a read in the cycle in which the cleared bits arrive can
+return a value that the registers never held while ``STATUS.core_in_reset``
+still reads 0.
+
+Re-alignment
+~~~~~~~~~~~~
+
+A side that re-aligns after a reset changes its pointer at most every
+second cycle, a clear to 0 included, so the other side samples every value.
+In release 3.2 a side in reset can clear its pointer on a stale view of the
+other side's hold and step it in the next cycle. The bounds of the section
+Release 3.0 hold as written.
 
 .. list-table::
    :header-rows: 1
@@ -716,13 +779,28 @@ function. Software cannot tell the two apart.
    * - ports, port timing and pin order
      - as in release 3.2
      - as in release 3.1
-   * - register map, command rules and reset rules
+   * - register map and ``ID``
      - as in release 3.2
      - as in the sections above
-   * - ``ID``
-     - 0x46544302
-     - 0x46544302
-   * - cycle of every port transfer, latency and throughput
+   * - transfer in flight when the node leaves an ``rclk`` reset, both
+       clocks running
+     - none, busy reads 0 at the fourth edge
+     - a leftover when a ``cclk`` reset overlaps the end of the ``rclk``
+       reset
+   * - longest busy after a write, with both clocks running and the core out
+       of reset
+     - 20 ``rclk`` cycles, for a command held behind the node's apply
+     - 30 ``rclk`` cycles, for a command held behind a leftover
+   * - snapshot registers at a ``cclk`` reset
+     - unchanged, read as 0 from the cycle in which
+       ``STATUS.core_in_reset`` reads 1
+     - cleared, and a read while ``STATUS.core_in_reset`` reads 1 may
+       return any value
+   * - pointer changes while re-aligning
+     - at most every second cycle, a clear included
+     - steps at most every second cycle, and a clear can be followed by a
+       step
+   * - cycle of every other port transfer, latency and throughput
      - as in release 3.2
      - as in release 3.0
 
