@@ -17,7 +17,7 @@ keep = ["ports", "pin_order", "outline"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CCLK_PERIOD = "833", BUFFER_MACRO = "fakeregfile_128x64" }
+vars = { CCLK_PERIOD = "833", BUFFER_MACRO = "fakeregfile_128x64", RELEASE = "4.0" }
 
 [[mode]]
 name = "shift"
@@ -88,7 +88,7 @@ reason = "held command and settings, taken by the core when its synchronized req
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snap_hit", "u_counters.snap_literal", "u_counters.snap_conflict", "u_counters.snap_drop"]
-reason = "held counter snapshot, read by the ring only while its synchronized acknowledge toggle shows no command in flight"
+reason = "held counter snapshot, changed only by a snapshot command and read by the ring only while its synchronized acknowledge toggle shows no command in flight and it does not see the core in reset"
 
 # STRUCTURE
 [[allow]]
