@@ -272,7 +272,12 @@ Reset recovery in release 1.1
 Release 1.1 adds the loss bit and the automatic apply (interface
 specification, sections Word packing and Automatic apply) as a patch on the
 release 1.0 RTL, brought into the routed 1.0 database by an ECO. It adds 11
-flops and no clock gate, synchronizer or crossing. Every new flop is reset
+flops and no clock gate or synchronizer. One new flop ends a crossing:
+``u_counters.settings_wanted`` is cleared when the core takes an apply, so
+it samples the ring's held ``cmd_apply`` like the settings do. Release 4.0's
+constraints bound it with the held command and settings (section
+Crossings). Releases 1.1 to 3.2 keep their constraints, in which the timer
+takes it as a path between two unrelated periods. Every new flop is reset
 synchronously by its own domain and sits behind an existing clock gate.
 
 .. list-table::
@@ -416,7 +421,8 @@ Crossings
      - synchronizer
    * - ``rclk``
      - ``cclk``
-     - held command and settings
+     - held command and settings, and from release 4.0 on the end of the
+       wait for settings (``u_counters.settings_wanted``)
      - qualified by the request toggle
    * - ``cclk``
      - ``rclk``
@@ -425,7 +431,8 @@ Crossings
    * - ``cclk``
      - ``rclk``
      - counter snapshot, held
-     - qualified by the acknowledge toggle
+     - qualified by the acknowledge toggle, and in release 4.0 by the core
+       reset flag as well
    * - each reset pin
      - its domain
      - reset
@@ -1207,6 +1214,43 @@ of its tree's mean. Placement also spreads cells by routing demand,
 because release 4.0's first netlist left one M2 edge of the dictionary
 over capacity (run ``r37``). Each domain's mean register arrival moves
 against release 3.2, and the integration notes give both.
+
+Reset handshake repairs in release 4.0
+--------------------------------------
+
+Release 4.0 also repairs three faults of release 3.2's reset handshakes and
+one gap in its constraints. The interface specification, section Release
+4.0, gives what is seen at the ports. Releases 1.0 to 3.2 are not changed,
+and the README lists which of them carry each fault.
+
+- Command crossing. In release 3.2 each end clears its toggle on a delayed
+  view of the other end's reset. The core clears its acknowledge in reset
+  while it still sees the node's reset flag, and the node clears its request
+  toggle in reset only while it sees the core's. When a ``cclk`` reset falls
+  shortly after an ``rclk`` reset ends, the core clears on a flag that the
+  node has already dropped, and the node's first apply ends at its start in
+  the node's view. In release 4.0 the node's reset alone clears both ends.
+  The node clears its toggle from the cycle after it raises its reset flag.
+  The core, which sees the flag first, holds its acknowledge at 0 and takes
+  no command until the flag falls, in or out of its own reset, and its
+  command gate opens meanwhile. At every other time the acknowledge follows
+  the request. An ``rclk`` reset therefore ends with both toggles at 0 and
+  nothing in flight while both clocks run, and a four-state start gives
+  known toggles whatever order the resets are released in.
+- Snapshot. The core's reset no longer clears the snapshot registers, which
+  the node reads without a synchronizer, so they change only on a snapshot
+  command, while its transfer is in flight. The node reads 0 from the cycle
+  in which its synchronized core reset flag is 1 until the next snapshot
+  starts. The flag that marks a snapshot moves to the status gate, which
+  also opens on a written command.
+- Re-alignment. A clear to 0 counts as a pointer change under rule 3 of
+  section Buffer handshake and resets, so neither a step nor a clear
+  follows a change in the next cycle. One flop at each end records a step
+  in the previous cycle, and a clear that it blocks waits one cycle.
+- Constraints. The held command and settings crossing also ends at
+  ``u_counters.settings_wanted``. The functional constraints add it when
+  ``RELEASE`` is 4.0, so the flow, the hand-off views and the sign-off of
+  release 4.0 bound it at 750 ps, and the crossing report lists it.
 
 Scan
 ----
