@@ -727,19 +727,19 @@ or not, and no transfer is in flight when the node leaves reset, whatever
 of ``rclk`` after ``rclk_rst_n`` rises.
 
 The node's apply starts at that edge unless ``STATUS.core_in_reset`` reads 1
-there. A ``COMMAND`` write after it then has the outcome that the table under
-Commands and status gives:
+there. A ``COMMAND`` write after it has the outcome that the table under
+Commands and status gives for the cycle of the write:
 
-- With the node's apply in flight, the command is held. A ``cclk`` reset
-  that takes the apply without effect arms the node again, and the held
-  command waits until the core has left reset and taken the repeated apply.
-  Busy stays 1 from the write and falls once, after the held command's
-  transfer.
-- With ``STATUS.core_in_reset`` at 1 at the fourth edge, the node owes an
-  apply that it cannot start yet and busy reads 0. A command written then
-  starts at once and is taken without effect, like any command that reaches
-  the core in reset, and the node's apply follows once the core has left
-  reset.
+- With the node's apply in flight or starting in that cycle, the command is
+  held. A ``cclk`` reset that takes the apply without effect arms the node
+  again, and the held command waits until the core has left reset and
+  taken the repeated apply. Busy stays 1 from the write and falls once,
+  after the held command's transfer.
+- With nothing in flight and the node's apply owed but not startable,
+  because ``STATUS.core_in_reset`` reads 1, busy reads 0 and the command
+  starts at once. It reaches the core in reset and is taken without effect,
+  like any command that does, and the node's apply follows once the core
+  has left reset.
 
 In release 3.2 the core clears its answer while it is in reset and still
 sees the node's reset flag, and the node clears its toggle only while it
