@@ -722,6 +722,8 @@ spares_finish = FINISH_PLACED=$(1)/spares_placed.def FINISH_ROUTED=$(1)/spares_t
 spares_route = ROUTE_NAME=spares ROUTE_NETS="$(SPARES_PREFIX)tie_net_*" ROUTE_LAYERS=M2-M3 ROUTE_THREADS=4 \
 	ROUTE_DEF=$(1)/spares_placed.def ROUTE_OUT=$(1)/spares_tie_routes.def
 
+# The spare stages of a release: $(1) their name, $(2) the layout they start
+# from, $(3) their folder, $(4) the base build and $(5) placement settings.
 define spare_stages
 $$(STAMPS)/$(1)_mix: $(2) FORCE
 	$$(call stamp,$$@,$(4)/synth/ftc.v flow/spares/mix.tcl $$(SPARES_SCRIPTS),)
@@ -731,10 +733,10 @@ $(3)/reports/spare_mix.tsv: $$(STAMPS)/$(1)_mix
 	$$(call spares_layout,flow/spares/mix.tcl,$(3)/logs/spares_mix.log,,$(3),$(4)) > /dev/null
 
 $$(STAMPS)/$(1)_place: $(3)/reports/spare_mix.tsv FORCE
-	$$(call stamp,$$@,$$< $(4)/pnr/14_finish.odb flow/spares/place.tcl $$(SPARES_SCRIPTS),)
+	$$(call stamp,$$@,$$< $(4)/pnr/14_finish.odb flow/spares/place.tcl $$(SPARES_SCRIPTS),$(5))
 
 $(3)/spares_placed.def: $$(STAMPS)/$(1)_place
-	$$(call spares_layout,flow/spares/place.tcl,$(3)/logs/spares_place.log,,$(3),$(4)) > /dev/null
+	$$(call spares_layout,flow/spares/place.tcl,$(3)/logs/spares_place.log,$(5),$(3),$(4)) > /dev/null
 
 $$(STAMPS)/$(1)_route: $(3)/spares_placed.def FORCE
 	$$(call stamp,$$@,$$< flow/route_nets.tcl $$(FLOW_COMMON),$$(call spares_route,$(3)))
@@ -958,7 +960,7 @@ lp-base: lp-source
 lp-base-%: lp-source
 	$(call lp_base_make,$*)
 
-$(eval $(call spare_stages,lp_spares,lp-base,$(LP_PNR_DIR),$(LP_BASE)))
+$(eval $(call spare_stages,lp_spares,lp-base,$(LP_PNR_DIR),$(LP_BASE),SPARE_TIE_PER_CELL=1))
 
 # The layout of release 4.0 to GDS.
 lp: $(LP_PNR_DIR)/14_finish.odb

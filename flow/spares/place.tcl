@@ -508,6 +508,10 @@ foreach cluster $clusters {
 
 # TIES
 # Each spare input joins the nearest tie of its cluster that has a pin free.
+# With SPARE_TIE_PER_CELL set, all inputs of a spare join one tie, the
+# nearest with room for them all, because two tie nets on neighbouring pins
+# of one cell can leave their M2 wires too close at the ends.
+set per_cell [expr {[info exists ::env(SPARE_TIE_PER_CELL)] && $::env(SPARE_TIE_PER_CELL)}]
 foreach cluster $clusters {
     set ties {}
     set spare_cells {}
@@ -524,19 +528,24 @@ foreach cluster $clusters {
     foreach place $spare_cells {
         lassign $place name master x y
         set inst [$block findInst $name]
-        foreach pin [inputs_of $master] {
-            set best -1
-            for {set index 0} {$index < [llength $ties]} {incr index} {
-                lassign [lindex $ties $index] net tx ty used
-                if {$used >= $spares(tie_fanout)} continue
-                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-                if {$best < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
+        set pins [inputs_of $master]
+        set need [expr {$per_cell ? [llength $pins] : 1}]
+        set best -1
+        foreach pin $pins {
+            if {$best < 0 || !$per_cell} {
+                set best -1
+                for {set index 0} {$index < [llength $ties]} {incr index} {
+                    lassign [lindex $ties $index] net tx ty used
+                    if {$used + $need > $spares(tie_fanout)} continue
+                    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+                    if {$best < 0 || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
                 }
-            }
-            if {$best < 0} {
-                fail "cluster [lindex $cluster 0] has no tie pin free for $name/$pin"
+                if {$best < 0} {
+                    fail "cluster [lindex $cluster 0] has no tie pin free for $name/$pin"
+                }
             }
             lassign [lindex $ties $best] net tx ty used
             [$inst findITerm $pin] connect $net
