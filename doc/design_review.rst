@@ -20,8 +20,11 @@ the second review's S1 to S6. The plan of release 3.2, a fix of the ring
 node's command rules made in metal on release 3.1, gave cases F1 to F5 in a
 table of their own, and F6 is a smaller point from the same reading. F7 and
 F8 are faults that the directed case of F4 found in run ``r30``. The plan
-of release 4.0, the power recovery, gave cases W1 to W5 in the last table.
+of release 4.0, the power recovery, gave cases W1 to W5 in its own table.
 W6 is a fault of the plan's premise that its first measurement showed.
+Cases H1 to H4 in the last table are faults of the reset handshakes and
+the constraints that were found in release 4.0 after its layout. Release
+4.0 is repaired and laid out again, and releases 1.0 to 3.2 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -644,3 +647,74 @@ Power recovery (release 4.0)
        three attempts.
      - the power split of release 3.2 (run ``r35``) and the three attempts
        on release 4.0 (runs ``r38`` to ``r40``)
+
+Reset handshake repairs (release 4.0)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The request toggle is at 1. ``rclk_rst_n`` is low for 8 cycles and
+       ``cclk_rst_n`` falls 8.5 ns after the first ``rclk`` edge after its
+       rise. The core enters reset while it still sees the node's reset
+       flag and clears its acknowledge, and the node, which never saw the
+       core in reset during its own reset, starts its apply at the fourth
+       edge by moving the toggle from 1 to 0. The apply ends at its start
+       in the node's view, busy reads 0 at the fifth edge, and a snapshot
+       written there reaches the core in reset and is lost, with
+       ``DROP_LO`` at 0 although flits were refused.
+     - high
+     - The node's reset alone clears both ends. The node clears its toggle
+       from the cycle after it raises its reset flag, and the core holds
+       its acknowledge at 0 and takes nothing while it sees the flag. At
+       every other time the acknowledge follows the request, in reset too.
+       No transfer is left over after an ``rclk`` reset, and the toggles
+       are known after a four-state start.
+     - the bench's sweep of the ``cclk`` fall from -20 to +16 ns around the
+       first edge with the toggle at 0 and 1, and the F4 cases changed to
+       expect no leftover, both failing on the RTL before the fix (run
+       ``r45``), and the sign-off of release 4.0 (run ``r46``)
+   * - H2
+     - The buffer is full with the read pointer at 16 and the write pointer
+       at 47. ``fclk_rst_n`` is low for 40 cycles and ``cclk_rst_n`` falls
+       21.1 ns after it rises. The reader, in reset, clears its pointer on a
+       stale view of the writer's hold and steps it in the next ``cclk``
+       cycle, so the writer's copy goes from 16 to 1 and the assertion
+       ``read_pointer_step`` fails. The writer can clear and step in
+       successive cycles in the same way.
+     - high
+     - A clear counts as a pointer change at both ends: neither a clear nor
+       a step follows a change in the next cycle.
+     - the bench's re-alignment sweep of the ``cclk`` fall from 20.5 to
+       23.3 ns after the ``fclk`` rise, which fails the assertion before
+       the fix (run ``r45``)
+   * - H3
+     - A snapshot has been taken and no command is in flight when
+       ``cclk_rst_n`` falls. The core's reset clears the four snapshot
+       registers while the node reads them without a synchronizer, and the
+       node sees the reset only 2 to 3 ``rclk`` cycles later. A read in the
+       cycle in which the cleared bits arrive mixes old bits and zeros in
+       silicon, while ``STATUS.core_in_reset`` still reads 0.
+     - medium
+     - The core's reset leaves the snapshot registers unchanged, and the
+       node reads 0 from the cycle in which it sees the core in reset until
+       the next snapshot.
+     - the bench's reads around a ``cclk`` fall at 20 phases against
+       ``rclk``, failing before the fix (run ``r45``)
+   * - H4
+     - ``u_counters.settings_wanted`` takes ``u_ring.cmd_apply`` but is no
+       end of the held command and settings crossing. The timer times the
+       path as a synchronous one between unrelated periods, against 501 ps
+       with clock latencies and with a hold check, and the crossing report
+       leaves it out.
+     - low
+     - Release 4.0's functional constraints add it to that crossing, so it
+       is bounded at 750 ps without latencies and has no hold check.
+     - the crossing report of release 4.0 (run ``r46``)
