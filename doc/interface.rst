@@ -11,8 +11,8 @@ and the ``ID`` value of release 3.2. Release 2.0 is the
 same function with ``cclk`` at 1.2 GHz, release 3.0 is release 2.0 with a
 32-flit buffer, release 3.1 is release 3.0 with spare cells, release 3.2
 is release 3.1 with a fix of the command rules made in metal, and release
-4.0, the current release, is release 3.2's function in a new layout that
-takes less power. Release 1.0 differs from release 1.1 only in its reset
+4.0, the current release, is release 3.2's function with three repairs in
+the reset handshakes, in a new layout that takes less power. Release 1.0 differs from release 1.1 only in its reset
 recovery. The sections Release 4.0, Release 3.2, Release 3.0, Release 2.0
 and Release 1.0 at the end list what each does otherwise.
 
