@@ -227,7 +227,9 @@ What the chip sees differently, from run ``r12``:
 
 Software needs no restore sequence after a core reset any longer
 (``doc/interface.rst``, Automatic apply). The trace reader must take a
-record with the loss bit as the start of a new stretch of the trace.
+record with the loss bit as the start of a new stretch of the trace for
+counting flits. The decoder keeps its banks across it, and clears them only
+for a record whose last word has bit 6 set.
 
 Release 2.0
 -----------

@@ -185,9 +185,9 @@ consecutive cycles.
   which counts as dropped, and starts a new one.
 - A flit is accepted or dropped as a whole when its beat 0 arrives. It is
   dropped when the buffer holds 15 flits that the core has not started to
-  read, or while the front end or the core is in reset or recovering from
-  one, which after a core reset includes the wait for its settings (see
-  Resets).
+  read, as the front end sees them up to 3 ``fclk`` cycles late, or while
+  the front end or the core is in reset or recovering from one, which after
+  a core reset includes the wait for its settings (see Resets).
 - Each dropped flit adds one to the dropped-flit counter, and one to the
   drop mark of the next accepted flit, which saturates at 255.
 
@@ -304,16 +304,16 @@ its first word is never its last.
 
 The loss bit says that an unknown number of flits may be missing just
 before the record, because a reset of ``fclk`` or ``cclk`` discarded or
-refused them. For each reset of ``fclk_rst_n`` or ``cclk_rst_n`` (alone,
-together or overlapping, counted as one from the first fall to the last
-rise) it is 1 on exactly one record: the first record whose flit's beat 0
-arrived after the first reset pin fell. It is 0 on every other record, so
+refused them. For each fall of ``fclk_rst_n`` or ``cclk_rst_n`` it is 1 on
+the first record whose flit's beat 0 arrived after that fall. Falls with no
+record between them give one such record. It is 0 on every other record, so
 also after a reset of ``rclk_rst_n`` alone. Flits refused meanwhile are
 still counted in the drop mark and the dropped-flit counter, as described
 under Ingress and Resets. The bit is set on every record after which the
 drop mark alone would understate the gap, so a trace reader must take a
-record with the loss bit as the start of a new, independent stretch of the
-trace.
+record with the loss bit as the start of a new stretch of the trace for
+counting flits. The decoder keeps its banks across it, and clears them only
+for a record whose last word has bit 6 set.
 
 Egress handshake
 ~~~~~~~~~~~~~~~~
@@ -449,6 +449,8 @@ held. A transfer ends once the core has taken the command, within 10
 ``rclk`` cycles while both clocks run. Writes to ``CONTROL`` and the map are
 accepted at any time and reach the core only with the next apply, which
 takes the values that they hold in the cycle in which its transfer starts.
+A write in that very cycle is not taken and reaches the core only with the
+apply after it.
 
 A write to ``COMMAND`` with bit 0 or bit 1 set has one of three outcomes:
 
@@ -505,7 +507,8 @@ A ``cclk`` reset clears the snapshot registers, and a read while
 ``STATUS.core_in_reset`` is 1 may return any value. After an ``rclk`` reset
 the snapshot registers read 0 until the next snapshot.
 ``STATUS.core_in_reset`` (bit 1) is the core reset as seen on ``rclk``.
-``STATUS.core_reset_seen`` (bit 2) is set when a ``cclk`` reset is seen, reads
+``STATUS.core_reset_seen`` (bit 2) is set when a ``cclk`` reset is seen,
+also while the node is itself in reset, so it reads 1 after power-up. It reads
 1 while bit 1 is 1, and otherwise stays set until a 1 is written to it. An
 ``rclk`` reset does not clear it. A command that reaches the core while
 it is in reset is taken without effect.
@@ -607,27 +610,34 @@ What each reset does alone:
    * - Reset
      - Effect
    * - ``fclk_rst_n``
-     - Beats are ignored while it is low, and flits are refused until the
-       buffer is re-aligned. Flits not yet started by the core are discarded
-       and not counted, and so is a flit being written. A flit that the core
-       has started is traced in full. The drop mark being collected is lost.
-       Flits refused while re-aligning count in the next record's drop mark,
-       and may or may not count in the dropped-flit counter. The first record
-       after the reset has the loss bit.
+     - Beats are ignored from the third rising edge of ``fclk`` after the pin
+       falls, and flits are refused until the buffer is re-aligned. Flits
+       not yet started by the core are discarded and not counted, and so is
+       a flit being written. A flit that the core has started is traced in
+       full. The drop mark being collected is lost. Flits refused while
+       re-aligning count in the next record's drop mark, and may or may not
+       count in the dropped-flit counter. The first record after the reset
+       has the loss bit.
    * - ``cclk_rst_n``
      - ``egr_valid`` goes to 0 within 4 cycles of the reset going low, and the
        words held in egress, the flit in the core and every waiting flit are
-       discarded. No drop mark counts the discarded flits. Flits arriving
-       meanwhile, and until the core has taken its automatic apply, are
-       refused. They count in the next record's drop mark, and in the
-       dropped-flit counter when their beat 0 arrives more than 8 cycles
-       after ``cclk_rst_n`` rises (earlier ones may or may not count). A
-       flit whose beats straddle the fall of ``cclk_rst_n`` may be discarded
-       or refused. Dictionaries and counters return to their reset values,
-       and the core takes the ring's settings from the automatic apply. A
-       record may still leave egress in the 4 cycles after the fall. The
-       first record after the reset has the loss bit on its first word and
-       bit 6 on its last word.
+       discarded. Words may still leave egress in the 4 cycles after the
+       fall, so a record can be cut after any of its words. The front end
+       learns of the reset through the reader's hold, so a beat 0 that
+       arrives up to 9 ``fclk`` cycles after the fall can still be taken,
+       and its flit is then discarded too. No drop mark counts the
+       discarded flits. Later flits, and those arriving until the core has
+       taken its automatic apply, are refused. They count in the next
+       record's drop mark, and in the dropped-flit counter when their beat
+       0 arrives more than 8 cycles after ``cclk_rst_n`` rises (earlier ones
+       may or may not count). The drop mark being collected at the front
+       end is kept, and the refused flits add to it, but a flit that is
+       taken after the fall and then discarded carries away the mark
+       collected before it. A flit whose beats straddle the fall of
+       ``cclk_rst_n`` may be discarded or refused. Dictionaries and counters
+       return to their reset values, and the core takes the ring's settings
+       from the automatic apply. The first record after the reset has the
+       loss bit on its first word and bit 6 on its last word.
    * - ``rclk_rst_n``
      - The ring registers return to their reset values. A command in
        flight may or may not take effect, and a held command is dropped.
@@ -745,7 +755,20 @@ reset ends. In the first case it is a leftover, and a command written
 while it is in flight is ignored, so a first command written right after an
 ``rclk`` reset can be lost without a trace. In the second case the node
 takes the answer for its own apply's, the core never takes the apply, and a
-command written next starts at once. Release 3.1 also starts a held command before an apply that the node
+command written next starts at once.
+
+Release 1.0 has the same chase but no apply of its own. After an ``rclk``
+reset busy can read 1 for one or two cycles without any command, up to the
+ring word registered at the fifth rising edge of ``rclk`` after
+``rclk_rst_n`` rises, and a command written while it reads 1 is ignored.
+A stale answer can instead meet a software command written at the fourth
+edge. It ends the command in the node's view at once, so busy reads 0 at
+the next edge and 1 for one cycle after that. The core still takes the
+command, at the third ``cclk`` edge after the write, so an apply takes
+effect and a snapshot read at the next edge already returns the new
+snapshot.
+
+Release 3.1 also starts a held command before an apply that the node
 owes, which can happen when a ``cclk`` reset meets a held command. Busy then
 reads 0 between the two transfers, and a snapshot read that follows gets 0
 while the node's apply is in flight.
@@ -800,8 +823,8 @@ Release 3.0
 Release 3.0 is release 2.0 with a buffer of 32 flits in eight 128x64 macros.
 The function, the ports, the register map, the clocks and the port budgets
 are those of release 2.0. The writer accepts a flit while fewer than 31
-flits wait that the core has not started to read, so 31 flits wait and one
-may be in the core's read.
+flits wait that the core has not started to read, seen with the lag given
+under Ingress, so 31 flits wait and one may be in the core's read.
 
 At link rate the front end brings one flit every four ``fclk`` cycles
 (4.0 ns), so the 32 flits cover a stall of the trace writer of about 128 ns,
