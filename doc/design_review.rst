@@ -180,7 +180,7 @@ the constraints that were found in release 4.0 after its layout. Release
        and FF, and what the chip's tree must keep. The hold-buffer report
        counts the buffers of each port interface.
      - ``make port-windows`` after the sign-off run, hold-buffer report by
-       cause (``runs/r10_repeatable_build.rst``)
+       cause (run ``r10_repeatable_build``)
    * - E1
      - The node started its automatic apply as soon as it saw the core's
        reset flag, while the core was still in reset (at power-up with

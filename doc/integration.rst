@@ -226,7 +226,7 @@ What the chip sees differently, from run ``r12``:
 - The static drop is 1.68% per rail, as in 1.0, at 87.7 mW.
 
 Software needs no restore sequence after a core reset any longer
-(``doc/interface.rst``, Automatic apply). The trace reader must take a
+(Azogues-FTC interface, section Automatic apply). The trace reader must take a
 record with the loss bit as the start of a new stretch of the trace for
 counting flits. The decoder keeps its banks across it, and clears them only
 for a record whose last word has bit 6 set.
@@ -412,7 +412,7 @@ change tree once through a lockup latch.
 After overlapping ``fclk`` and ``cclk`` resets a beat 0 is accepted from
 96 ``fclk`` cycles after both pins are high (64 in release 2.0). Every other
 recovery bound and the reset lengths are those of release 2.0
-(``doc/interface.rst``, section Release 3.0).
+(Azogues-FTC interface, section Release 3.0).
 
 
 

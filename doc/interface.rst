@@ -5,7 +5,7 @@ Azogues-FTC takes the 256-byte flits of one CXL link direction as 512-bit
 beats on ``fclk`` and writes a compressed trace of them as byte-aligned
 512-bit words on ``cclk``. This document gives everything that is seen at the
 ports and in the registers, and is written so that a testbench and a
-reference model can be built from it alone. The plan (``doc/plan.rst``)
+reference model can be built from it alone. The plan (Azogues-FTC plan)
 gives the implementation. It describes release 1.1 with the command rules
 and the ``ID`` value of release 3.2. Release 2.0 is the
 same function with ``cclk`` at 1.2 GHz, release 3.0 is release 2.0 with a

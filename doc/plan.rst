@@ -7,8 +7,8 @@ SRAM macros, and are parsed, matched against six small dictionaries and
 packed into byte-aligned 512-bit trace words on ``cclk``. It is one flat
 ASAP7 block at 1.0 GHz with about 50,000 cells and eight
 ``fakeregfile_64x64`` macros. What is seen at the ports and in the registers
-is specified in ``doc/interface.rst``. This document is the implementation
-plan: units, pipeline, clocks, resets, crossings, floorplan, clock trees and
+is specified in the interface specification (Azogues-FTC interface). This
+document is the implementation plan: units, pipeline, clocks, resets, crossings, floorplan, clock trees and
 scan, with the main sizes and margins.
 
 Names
@@ -572,7 +572,7 @@ Long paths
 ~~~~~~~~~~
 
 We timed the release 1.1 layout at 833 ps before any change
-(``runs/r15_grade_release_1_1_rtl.rst``). The paths below failed, and
+(run ``r15_grade_release_1_1_rtl``). The paths below failed, and
 logic depth was their cause. The patch shortens them without moving any
 value at the ports by a cycle, and without new registers.
 
@@ -614,7 +614,7 @@ synthesis at 833 ps and the flow's repair, and end at +64.7 ps and over
 of 52.96%, inside the 52.5 to 53.5% band, so the fallback to synthesis at
 1.0 GHz was not needed. The post-tree repair reached +9.3 ps with
 propagated clocks, and sign-off reads +34.6 ps after routing
-(``runs/r16_grade_signoff.rst``).
+(run ``r16_grade_signoff``).
 
 Trace writer budget
 ~~~~~~~~~~~~~~~~~~~
