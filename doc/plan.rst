@@ -8,8 +8,8 @@ packed into byte-aligned 512-bit trace words on ``cclk``. It is one flat
 ASAP7 block at 1.0 GHz with about 50,000 cells and eight
 ``fakeregfile_64x64`` macros. What is seen at the ports and in the registers
 is specified in the interface specification (Azogues-FTC interface). This
-document is the implementation plan: units, pipeline, clocks, resets, crossings, floorplan, clock trees and
-scan, with the main sizes and margins.
+document is the implementation plan: units, pipeline, clocks, resets,
+crossings, floorplan, clock trees and scan, with the main sizes and margins.
 
 Names
 -----
