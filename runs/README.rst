@@ -420,6 +420,16 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r45_lp_repairs_bench``
+     - ``72f4580`` and ``ae55e6b``
+     - release 4.0's reset handshake repairs on the testbench: each new test fails before the repair and passes after it
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
