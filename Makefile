@@ -935,7 +935,7 @@ LP_BUILD := $(abspath $(BUILD))/lp
 LP_BASE := $(LP_BUILD)/base
 LP_PNR_DIR := $(LP_BUILD)/pnr
 LP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('lp/design.json'))['files']))" 2> /dev/null)
-LP_PATCHES := $(METAL_PATCHES) lp/rtl.patch lp/tb.patch
+LP_PATCHES := $(METAL_PATCHES) lp/rtl.patch lp/tb.patch lp/mutant_proofs.patch
 lp_settings = RTL_FILES="$(LP_RTL_FILES)" CCLK_PERIOD=833 BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" \
 	TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 PLACE_ROUTABILITY=1 RELEASE=4.0 SYNTH_DIR=$(LP_BASE)/synth ECO_BASE=none
 lp_base_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_BASE)/pnr STAMPS=$(BUILD)/lp/base/stamps \
