@@ -430,6 +430,26 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r46_lp_repairs_signoff``
+     - ``74b2cb8``
+     - release 4.0 with its repairs laid out again, sign-off and own checks in the checkout; open on the power goal alone
+     - 42.0
+     - 0.0
+     - 8.6
+     - 0
+     - 0
+     - 61,206
+     - 8,630
+   * - ``r47_ci_repairs``
+     - ``74b2cb8``, fresh clone
+     - CI beside ``r46``: 15 passed in 743 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -441,7 +461,7 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 repeated, under ``ftc_1200``, those of ``r21``, which ``r24`` repeated,
 under ``ftc_deep``, those of ``r26``, which ``r29`` repeated, under
 ``ftc_deep_spares``, and those of ``r32``, which ``r33`` repeated, under
-``ftc_deep_metal``. In ``r15`` the setup and hold figures are those of the
+``ftc_deep_metal``, and those of ``r46`` under ``ftc_deep_lp``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
 
 Release 1.1 targets
@@ -484,25 +504,44 @@ Open items
 These items stay open after release 4.0. Only the first two stand in
 ``signoff/pending``.
 
-- Release 4.0's power goal: 89.93 mW on the workload against 75.0 mW
-  (``r39_lp_attempt_2``, the best of ``r38`` to ``r40``). Every beat is
+- Release 4.0's power goal: 90.29 mW on the workload against 75.0 mW in
+  the layout with the reset repairs (``r46_lp_repairs_signoff``), 89.93 mW
+  at best before them (``r39_lp_attempt_2``, the best of ``r38`` to
+  ``r40``). Every beat is
   written into and read from all eight macros, so with their clocks gated
   to their accesses the macros still take 39.2 mW on their clock pins and
   60.5 mW with the adder (``r35_power_split_3_2``, design review W6).
-- Release 4.0's standard-cell power: 29.40 mW against 26.9 mW. The three
-  attempts moved it by -0.44, -0.09 and +0.31 mW. The clock tree (4.6 mW),
+- Release 4.0's standard-cell power: 29.76 mW against 26.9 mW (``r46``),
+  29.40 mW before the reset repairs. The three attempts moved it by -0.44,
+  -0.09 and +0.31 mW, and the new layout of the repaired RTL by +0.36 mW,
+  0.37 mW of it in the dictionary, whose RTL did not change. The clock tree (4.6 mW),
   the wide pipeline registers, which load in most cycles at link rate, and
   the dictionary's compare logic (6.3 mW) set it, and holding the lane
   fields at the banks that do not use them needs more area than the 53%
   band leaves (review W3).
 - Release 4.0's power figures rest on the macros' typical view, which
   charges a gated-off clock edge as much as an access, so the macros'
-  share and its saving are estimates. The ``shift`` skew over the three
-  trees moved from 50.3 to 52.7 ps and the ``egr_ready`` setup from 34.9 to
-  24.6 ps (the writer's window still holds +20 ps). The accumulator slice
+  share and its saving are estimates. The accumulator slice
   gates of ``r39`` save nothing measurable but stay in the RTL, because
   their layout had the lowest power.
 
+- Releases 1.0 to 3.2 keep the faults that release 4.0 repairs (design
+  review H1 to H4, ``r45_lp_repairs_bench``): both ends of the command
+  crossing clear their toggles on delayed views of each other's reset, a
+  re-aligning pointer can be cleared and stepped in successive cycles at
+  either end, and a core reset clears the snapshot registers while the
+  ring node may read them; and from 1.1 on ``u_counters.settings_wanted``
+  has no crossing bound. Their RTL, constraints and layouts are not
+  changed. In 1.0 to 3.1 the node's request also follows the answer during
+  its reset (design review F7).
+- Release 4.0's new tests. The re-alignment test sets the pointers by
+  traffic from reset and cannot see them, and before the repair it failed
+  at one offset of its sweep only. The four-state runs with the resets
+  released in five orders (``r45``) are not part of ``make``, whose
+  ``reset-x`` check reads the control outputs alone. The mutants 6 and 102
+  of the repaired RTL survive with no test that sees them and no proof, and
+  the proofs of the earlier survivors were not run again on the repaired
+  copy (``r46``).
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
   overlaps a core reset, which the interface leaves free. In the 3.2 copy
@@ -518,8 +557,8 @@ These items stay open after release 4.0. Only the first two stand in
   are one-cycle induction checks, a method the earlier proofs did not use.
   A port width mismatch in a proof harness now fails the job's read
   (``r27``). The proofs of 1.0 to 2.0 were not run again, only their reads.
-  The 4.0 copy has the same survivors, and every proof passes on it
-  (``r36_lp_rtl``); mutant 6 is again caught only by the directed case's
+  The first 4.0 copy had the same survivors, and every proof passed on it
+  (``r36_lp_rtl``); mutant 6 was again caught only by the directed case's
   setup check, and survivor 13 now sits on a macro pin whose read clock the
   same net gates.
 - Testbench limits since 1.1. After an ``fclk`` reset alone no flit is
