@@ -484,10 +484,13 @@ to 3.1 and 0x02 for release 3.2.
 Release 4.0
 -----------
 
-Release 4.0 is release 3.2's function in a new layout that takes less
-power: each buffer macro's read and write clocks are gated to the cycles in
-which that macro is accessed, and the dictionary's lane data registers are
-clocked only on valid slots. The outline, pins and pin order are release
+Release 4.0 is release 3.2's function with three repairs in the reset
+handshakes, in a new layout that takes less power: each buffer macro's read
+and write clocks are gated to the cycles in which that macro is accessed,
+and the dictionary's lane data registers are clocked only on valid slots.
+The repairs show only around resets (Azogues-FTC interface, section Release
+4.0). A driver sees no transfer in flight after a ring reset, and reads 0
+from the snapshot registers once ``STATUS.core_in_reset`` reads 1. The outline, pins and pin order are release
 3.2's, and the LEF and ``pin_order.csv`` from ``make lp-views`` are
 byte-equal to release 3.2's. Every mask changes. The views are under
 ``build/lp/pnr``.
@@ -497,7 +500,7 @@ by clock arrival. Its clock trees are new, so each domain's mean register
 arrival moves, and the chip balances its clocks to release 4.0's figures
 below, not to release 3.2's. Both columns come from the project's clock
 arrival report on each release's sign-off parasitics (runs ``r33`` and
-``r41``).
+``r46``).
 
 .. list-table::
    :header-rows: 1
@@ -508,40 +511,40 @@ arrival report on each release's sign-off parasitics (runs ``r33`` and
      - Difference (ps)
    * - ``cclk`` at SS
      - 257.4
-     - 260.2
-     - +2.8
+     - 257.1
+     - -0.3
    * - ``cclk`` at TT
      - 190.6
-     - 193.9
-     - +3.3
+     - 191.4
+     - +0.8
    * - ``cclk`` at FF
      - 153.9
-     - 157.1
-     - +3.2
+     - 154.9
+     - +1.0
    * - ``fclk`` at SS
      - 257.1
-     - 259.4
-     - +2.3
+     - 257.0
+     - -0.1
    * - ``fclk`` at TT
      - 191.7
      - 191.9
      - +0.2
    * - ``fclk`` at FF
      - 154.9
-     - 154.0
-     - -0.9
+     - 155.5
+     - +0.6
    * - ``rclk`` at SS
      - 252.1
-     - 265.6
-     - +13.5
+     - 250.6
+     - -1.5
    * - ``rclk`` at TT
      - 186.7
-     - 195.0
-     - +8.3
+     - 185.4
+     - -1.3
    * - ``rclk`` at FF
      - 149.3
-     - 154.6
-     - +5.3
+     - 148.2
+     - -1.1
 
 The interface windows of release 4.0, in the form of the section Interface
 windows, are:
@@ -552,27 +555,26 @@ windows, are:
    * - Interface
      - Window of the neighbour's clock
    * - ingress bus (in)
-     - -14.7 to +241.3 ps
+     - -15.0 to +219.5 ps
    * - ``egr_ready`` (in)
-     - -63.4 to +24.6 ps
+     - -55.3 to +31.6 ps
    * - egress outputs
-     - -105.1 to +25.9 ps
+     - -63.0 to +31.4 ps
    * - ring inputs
-     - -16.0 to +5,054.5 ps
+     - -10.5 to +5,041.0 ps
    * - ring outputs
-     - -5,725.0 to +48.3 ps
+     - -5,706.3 to +47.9 ps
 
 ``ID`` reads 0x46544302 in both releases, so software cannot tell 4.0 from
 3.2. The saving of the macros' clocks is an estimate from their typical
 view, which charges a disabled clock edge as much as an access. The
-workload takes 89.93 mW in release 4.0 against 97.82 mW in release 3.2,
+workload takes 90.29 mW in release 4.0 against 97.82 mW in release 3.2,
 above the goal of 75.0 mW, which stays open (README, Status).
 
-The ``rclk`` mean rises most, by 13.5 ps at SS and 5.3 ps at FF. A ring
-neighbour still balanced to release 3.2 is then 5.3 ps early at FF against
-release 4.0's ring window of -16.0 ps, so its hold still holds, but the
-ring's setup side and the other windows assume the chip's clocks at
-release 4.0's means.
+Every mean lies within 1.5 ps of release 3.2's. A ring neighbour still
+balanced to release 3.2 is then at most 1.1 ps late at FF against release
+4.0's ring window, which starts at -10.5 ps, so its hold still holds, but
+the windows assume the chip's clocks at release 4.0's means.
 
 Build commands
 --------------

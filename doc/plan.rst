@@ -1200,8 +1200,9 @@ starting utilization of 53.2%, inside the band that release 3.0's 53.09%
 leaves below 53.5% (review W3).
 
 Release 4.0 takes 89.93 mW, 60.54 mW in the macros and 29.40 mW in the
-standard cells (run ``r39``). Both the goal and the standard-cell target
-stay in ``signoff/pending``: the macros alone take 60.5 mW by their typical
+standard cells (run ``r39``). The layout with the reset handshake repairs
+below takes 90.29 mW and 29.76 mW (run ``r46``). Both the goal and the
+standard-cell target stay in ``signoff/pending``: the macros alone take 60.5 mW by their typical
 view, and the standard cells' clock tree, wide pipeline registers and
 compare logic run in most cycles at link rate.
 
@@ -1251,6 +1252,12 @@ and the README lists which of them carry each fault.
   ``u_counters.settings_wanted``. The functional constraints add it when
   ``RELEASE`` is 4.0, so the flow, the hand-off views and the sign-off of
   release 4.0 bound it at 750 ps, and the crossing report lists it.
+
+The repaired RTL is laid out anew with the same settings (run ``r46``). Its
+spare placement joins all inputs of a spare to one tie, because a spare
+split between two ties left end-of-line violations between the tie routes
+on M2. Each domain's mean register arrival lies within 1.5 ps of release
+3.2's.
 
 Scan
 ----
