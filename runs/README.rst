@@ -534,6 +534,13 @@ These items stay open after release 4.0. Only the first two stand in
   has no crossing bound. Their RTL, constraints and layouts are not
   changed. In 1.0 to 3.1 the node's request also follows the answer during
   its reset (design review F7).
+- The interface's account of release 3.1 says that after an ``rclk``
+  reset alone a stale answer of the toggle chase can end the node's apply
+  so that the core never takes it (design review F7, ``r30``). A scratch
+  simulation of the 1.1 and 3.0 RTL, made while the interface was
+  completed, did not reproduce it: the core took the node's apply in every
+  case that it ran. Run ``r30``'s own case was not run again, so the text
+  stands unconfirmed.
 - Release 4.0's new tests. The re-alignment test sets the pointers by
   traffic from reset and cannot see them, and before the repair it failed
   at one offset of its sweep only. The four-state runs with the resets
