@@ -546,9 +546,10 @@ These items stay open after release 4.0. Only the first two stand in
   at one offset of its sweep only. The four-state runs with the resets
   released in five orders (``r45``) are not part of ``make``, whose
   ``reset-x`` check reads the control outputs alone. The mutants 6 and 102
-  of the repaired RTL survive with no test that sees them and no proof, and
-  the proofs of the earlier survivors were not run again on the repaired
-  copy (``r46``).
+  of the repaired RTL survive with no test that sees them and no proof. The
+  proofs of the earlier survivors pass on the repaired copy, 16 jobs, after
+  release 4.0's harness patch added the new step flag to the ingress proof
+  (``r46``).
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
   overlaps a core reset, which the interface leaves free. In the 3.2 copy

@@ -187,10 +187,30 @@ and its flops and logic were placed and routed anew; the cause of the
 difference was not traced further. The macros' clock pins take 39.226 mW
 in both, with 8,387 read and 8,387 write edges per macro.
 
+Mutant proofs
+-------------
+
+``make lp-mutant-proofs`` on the repaired copy first failed its ingress
+job at the first step::
+
+    FAIL ingress: FAIL, expected PASS; see .../mutant_proofs/ingress/sby.log
+
+The proof starts both copies of ``ftc_ingress`` with equal registers, and
+its list lacked the new ``stepped`` flop, so the two copies could start
+apart. Release 4.0's own harness patch (``lp/mutant_proofs.patch``) adds it.
+With it, at commit ``4e296bf``, all 16 jobs ran as expected (the ingress,
+egress, packer 26, 91 and 104, buffer, dictionary and packer 13 proofs
+pass, and each bad case fails) in about 80 minutes::
+
+    16 passed, 0 failed
+
+The survivors 13, 22, 26, 92 and 105 of the repaired draw are the ones
+these proofs cover (22 is the ingress job's mutant, 105 the packer 104
+job's).
+
 Not done
 --------
 
 No release run repeated this sign-off from a fresh clone. The mutant
 survivors 6 and 102 of the repaired RTL have no test that sees them and no
-proof, and the proof harness of the earlier survivors (``make
-lp-mutant-proofs``) was not run again on the repaired copy.
+proof.
