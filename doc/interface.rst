@@ -747,9 +747,14 @@ Commands and status gives for the cycle of the write:
   after the held command's transfer.
 - With nothing in flight and the node's apply owed but not startable,
   because ``STATUS.core_in_reset`` reads 1, busy reads 0 and the command
-  starts at once. It reaches the core in reset and is taken without effect,
-  like any command that does, and the node's apply follows once the core
-  has left reset.
+  starts at once. It is taken without effect if it reaches the core in
+  reset, and the node's apply follows once ``STATUS.core_in_reset`` reads
+  0. That bit can still read 1 for up to 3 ``rclk`` cycles after the core
+  has left reset, so a command written then can reach the core out of
+  reset and take effect, and the node's apply is then a second apply. A
+  snapshot that starts while ``STATUS.core_in_reset`` reads 1 is not
+  marked as taken, so ``HIT_LO`` to ``DROP_HI`` read 0 after it, also where
+  the core took it.
 
 In release 3.2 the core clears its answer while it is in reset and still
 sees the node's reset flag, and the node clears its toggle only while it
@@ -764,7 +769,8 @@ Snapshot registers at a ``cclk`` reset
 
 A ``cclk`` reset leaves the snapshot registers unchanged. ``HIT_LO`` to
 ``DROP_HI`` read 0 from the ``rclk`` cycle in which ``STATUS.core_in_reset``
-reads 1 until the next snapshot has been taken, and a read in an earlier
+reads 1 until a snapshot that starts while ``STATUS.core_in_reset`` reads 0
+has been taken, and a read in an earlier
 cycle returns the last snapshot. In release 3.2 the core clears the
 registers at the third ``cclk`` edge after the fall, while the node can
 still read them, so a read in the cycle in which the cleared bits arrive can
@@ -838,7 +844,10 @@ command written next starts at once.
 Release 1.0 has the same chase but no apply of its own. After an ``rclk``
 reset busy can read 1 for one or two cycles without any command, up to the
 ring word registered at the fifth rising edge of ``rclk`` after
-``rclk_rst_n`` rises, and a command written while it reads 1 is ignored.
+``rclk_rst_n`` rises. When ``cclk_rst_n`` falls in the 4 ``rclk`` cycles
+after that rise, it can read 1 for up to three cycles, up to the word
+registered at the sixth edge. A command written while busy reads 1 is
+ignored.
 A stale answer can instead meet a software command written at the fourth
 edge. It ends the command in the node's view at once, so busy reads 0 at
 the next edge and 1 for one cycle after that. The core still takes the
