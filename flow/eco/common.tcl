@@ -13,6 +13,13 @@ set eco(endpoints) [expr {[info exists ::env(ECO_ENDPOINTS)] ? $::env(ECO_ENDPOI
 set eco(prefix) eco_
 set eco(buffer) BUFx2_ASAP7_75t_R
 set eco(tie_cells) {0 TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R}
+# Reuse of the layout's own logic in the copied cones, which release 4.0's
+# ECO sets.
+set eco(reuse) [expr {[info exists ::env(ECO_REUSE)] && $::env(ECO_REUSE)}]
+set eco(spare_prefix) spare_
+# A second repair of the new logic on the global routes, which release 4.0's
+# ECO sets too.
+set eco(routed_repair) [expr {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR)}]
 
 # The release database is read from its own folder. Every later stage reads
 # and writes the ECO's folder.

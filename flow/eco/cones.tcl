@@ -77,6 +77,15 @@ proc copy_net {net} {
     lassign $::netlist_driver($net) inst pin
     set master $::netlist_master($inst)
     set block [ord::get_db_block]
+    if {$::eco(reuse) && ![is_flop_master $master] && ![string match ICG* $master] &&
+        ![[[ord::get_db] findMaster $master] isBlock]} {
+        set same [layout_net_like $net]
+        if {$same ne ""} {
+            set ::copied($net) $same
+            incr ::reused_nets
+            return $same
+        }
+    }
     if {[is_flop_master $master]} {
         set base [register_base $inst]
         if {[dict exists $::registers $base]} {
@@ -118,6 +127,114 @@ proc copy_cell {inst} {
     foreach {pin net} $inputs {
         [$copy findITerm $pin] connect [copy_net $net]
     }
+}
+
+# REUSE
+# With reuse on, a net of the patched netlist whose logic the layout already
+# has, gate for gate down to the same registers, ports, gates and macros, is
+# taken from the layout instead of copied. Only the logic that the patch
+# changed is then added, and the cells that other logic shares are not
+# doubled. Buffers and inverter pairs are passed on both sides, as in the
+# cone check, and a cell's size and threshold do not count.
+proc intern_key {text} {
+    if {![info exists ::key_ids($text)]} {
+        set ::key_ids($text) [array size ::key_ids]
+    }
+    return $::key_ids($text)
+}
+
+proc leaf_key {kind name pin} {
+    return [intern_key "$kind $name $pin"]
+}
+
+proc netlist_key {net} {
+    if {[info exists ::netlist_keys($net)]} {
+        return $::netlist_keys($net)
+    }
+    lassign [netlist_driver_past_buffers $net] inst pin
+    if {$inst eq ""} {
+        if {[string match {1'b[01]} $pin]} {
+            set key [leaf_key const [string index $pin end] {}]
+        } else {
+            set key [leaf_key port $pin {}]
+        }
+    } else {
+        set master $::netlist_master($inst)
+        if {[is_flop_master $master]} {
+            set key [leaf_key register [register_base $inst] $pin]
+        } elseif {[string match ICG* $master] || [[[ord::get_db] findMaster $master] isBlock]} {
+            set key [leaf_key cell $inst $pin]
+        } else {
+            set text "[cell_function $master] $pin"
+            foreach {input input_net} [lsort -stride 2 -index 0 $::netlist_pins($inst)] {
+                if {[netlist_pin_direction $master $input] eq "OUTPUT"} continue
+                append text " $input=[netlist_key $input_net]"
+            }
+            set key [intern_key $text]
+        }
+    }
+    set ::netlist_keys($net) $key
+    return $key
+}
+
+proc layout_key {net} {
+    set name [$net getName]
+    if {[info exists ::layout_keys($name)]} {
+        return $::layout_keys($name)
+    }
+    set driver [layout_driver $net]
+    if {$driver eq ""} {
+        set key [leaf_key none $name {}]
+    } elseif {[string match *dbBTerm* $driver]} {
+        set key [leaf_key port [$driver getName] {}]
+    } else {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        set function [cell_function $master]
+        if {[$inst isDoNotTouch] && [string match $::eco(spare_prefix)* [$inst getName]]} {
+            set key [leaf_key none $name {}]
+        } elseif {[is_flop_master $master]} {
+            set key [leaf_key register [register_base [plain [$inst getName]]] $pin]
+        } elseif {[string match ICG* $master] || [[$inst getMaster] isBlock]} {
+            set key [leaf_key cell [plain [$inst getName]] $pin]
+        } elseif {$function in {TIEHI TIELO}} {
+            set key [leaf_key const [expr {$function eq "TIEHI"}] {}]
+        } else {
+            set text "$function $pin"
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+            foreach {input input_net} [lsort -stride 2 -index 0 $inputs] {
+                append text " $input=[expr {$input_net eq "NULL" ? "open" : [layout_key $input_net]}]"
+            }
+            set key [intern_key $text]
+        }
+    }
+    set ::layout_keys($name) $key
+    return $key
+}
+
+# Every signal net of the layout as it stands before the edit, by its key.
+proc index_layout_nets {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set key [layout_key $net]
+        if {![info exists ::layout_by_key($key)]} {
+            set ::layout_by_key($key) $net
+        }
+    }
+    puts "ECO [array size ::layout_by_key] logic nets of the layout indexed for reuse"
+}
+
+proc layout_net_like {net} {
+    set key [netlist_key $net]
+    if {[info exists ::layout_by_key($key)]} {
+        return $::layout_by_key($key)
+    }
+    return ""
 }
 
 # A new register is made as its scan twin, with its D cone queued as a further

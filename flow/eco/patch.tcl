@@ -93,14 +93,33 @@ foreach base $dropped {
 
 # CLOCK GATES
 # A register must stay behind the clock gate (or root) that clocks it in the
-# patched netlist, because the ECO builds no tree.
+# patched netlist, because the ECO builds no tree. An endpoint marked reclock
+# moves to a leaf of its new gate's tree in the same domain instead.
+set reclock_names {}
+set channel [open $eco(endpoints)]
+while {[gets $channel line] >= 0} {
+    set words [string trim [lindex [split $line #] 0]]
+    if {[lindex $words 1] eq "reclock"} {
+        lappend reclock_names [register_base [lindex $words 0]]
+    }
+}
+close $channel
 set moved_gates {}
+set reclocked {}
 dict for {base inst} $patched {
     if {![dict exists $registers $base]} continue
     set want [netlist_clock_root [netlist_net $inst CLK]]
     set have [clock_root_of [[dict get $registers $base] findITerm CLK]]
-    if {$want ne $have} {
-        lappend moved_gates "$base: $have in the layout, $want in the patched netlist"
+    if {$want eq $have} continue
+    if {$base in $reclock_names} {
+        lappend reclocked [list [dict get $registers $base] $want $have]
+        continue
+    }
+    lappend moved_gates "$base: $have in the layout, $want in the patched netlist"
+}
+foreach base $reclock_names {
+    if {$base ni [lmap entry $reclocked { register_base [plain [[lindex $entry 0] getName]] }]} {
+        fail "$base is marked reclock, but its clock gate does not change"
     }
 }
 if {[llength $moved_gates]} {
@@ -155,6 +174,10 @@ set listed [lmap sink $sinks { register_base [lindex $sink 1] }]
 set swept_nets {}
 set endpoint_pins {}
 set rewired {}
+set reused_nets 0
+if {$eco(reuse)} {
+    index_layout_nets
+}
 for {set index 0} {$index < [llength $sinks]} {incr index} {
     lassign [lindex $sinks $index] kind inst pin net
     if {$kind eq "register" && ![dict exists $registers [register_base $inst]]} {
@@ -191,7 +214,7 @@ for {set index 0} {$index < [llength $sinks]} {incr index} {
     $head connect $source
     lappend rewired "[term_name $term] from [$source getName] at [term_name $head]"
 }
-puts "ECO [llength $new_insts] cells and [llength $new_registers] registers copied for [llength $sinks] endpoints"
+puts "ECO [llength $new_insts] cells and [llength $new_registers] registers copied for [llength $sinks] endpoints, $reused_nets nets of the layout reused"
 foreach inst $unlisted {
     puts "WARNING: new register $inst is not among the endpoints; its cone was copied as it feeds one"
 }
@@ -413,6 +436,42 @@ foreach register $new_registers {
     }
     dict set domain [plain $name] [lindex $clocks 0]
     puts "ECO $name: clock [$leaf getName] under $gate ([lindex $clocks 0]), scan enable [[[$register findITerm SE] getNet] getName]"
+}
+
+# A register that changes its gate keeps its place and its chain, and takes
+# the nearest leaf of the new gate's tree, which must be in its own domain.
+foreach entry $reclocked {
+    lassign $entry register gate was
+    set name [$register getName]
+    set root [$block findInst $gate]
+    if {$root eq "NULL"} {
+        fail "$name is clocked by $gate in the patched netlist, which the layout does not have"
+    }
+    set output ""
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    set leaves [tree_nets $output CLK]
+    if {![llength $leaves]} {
+        fail "the tree of $gate has no register leaf for $name"
+    }
+    set leaf [nearest_net $leaves [centre_of $register]]
+    set clocks {}
+    foreach iterm [$leaf getITerms] {
+        set peer [plain [[$iterm getInst] getName]]
+        if {[dict exists $domain $peer]} {
+            lappend clocks [dict get $domain $peer]
+        }
+    }
+    if {[lsort -unique $clocks] ne [list [dict get $domain [plain $name]]]} {
+        fail "the clock leaf [$leaf getName] of $name has domains {[lsort -unique $clocks]}"
+    }
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    puts "ECO $name: clock moves from $was to [$leaf getName] under $gate"
 }
 
 # STITCH
