@@ -928,31 +928,47 @@ endif
 # RELEASE 4.0: POWER RECOVERY
 # Release 4.0 is release 3.2's RTL with the patch in lp/, which gates each
 # macro clock to its accesses and each dictionary lane's data registers to
-# its valid slots. The whole flow builds its base layout with release 3.0's
-# settings under build/lp/base, and the spare stages of release 3.1 put
-# spares into it under build/lp/pnr, which is the release.
+# its valid slots, and with the reset handshake repairs of eco/handshake/
+# brought in as an ECO. The whole flow builds the base layout of the power
+# patch with release 3.0's settings under build/lp/base, and the spare
+# stages of release 3.1 put spares into it under build/lp/pnr. That layout
+# is the ECO's start: the repaired copy under build/handshake/src is
+# synthesized, and the ECO stages of release 1.1 copy the changed cones into
+# it under build/handshake/pnr, which is the release.
 LP_BUILD := $(abspath $(BUILD))/lp
 LP_BASE := $(LP_BUILD)/base
 LP_PNR_DIR := $(LP_BUILD)/pnr
 LP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('lp/design.json'))['files']))" 2> /dev/null)
-LP_PATCHES := $(METAL_PATCHES) lp/rtl.patch lp/tb.patch lp/mutant_proofs.patch
-lp_settings = RTL_FILES="$(LP_RTL_FILES)" CCLK_PERIOD=833 BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" \
-	TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 CLOCK_SLEW_TREE=1 PLACE_ROUTABILITY=1 RELEASE=4.0 SYNTH_DIR=$(LP_BASE)/synth ECO_BASE=none
+LP_PATCHES := $(METAL_PATCHES) lp/rtl.patch
+LP_FLOW := CCLK_PERIOD=833 BUFFER_MACRO=$(DEEP_MACRO) CORE_SIZE="$(DEEP_CORE_SIZE)" \
+	TREE_BUFFER_DISTANCE=60 MACRO_PAIR_GRID=0.432 PLACE_ROUTABILITY=1
+lp_settings = RTL_FILES="$(LP_RTL_FILES)" $(LP_FLOW) CLOCK_SLEW_TREE=1 SYNTH_DIR=$(LP_BASE)/synth ECO_BASE=none
 lp_base_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_BASE)/pnr STAMPS=$(BUILD)/lp/base/stamps \
 	TARGETS_DIR=$(LP_BASE)/targets SCAN_DIR=$(LP_BASE)/scan_shift RESET_X_DIR=$(LP_BASE)/reset_x $(lp_settings) $(1)
-# The targets check holds the standard cells' share of the sign-off's power
-# to 10% below release 3.2's 29.92 mW.
-LP_CELL_POWER = CELL_POWER_LIMIT=26.9 CELL_POWER_REPORT=$(abspath $(BUILD))/signoff/ftc_deep_lp/report.json PENDING_FILE=signoff/pending
-lp_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_PNR_DIR) STAMPS=$(BUILD)/lp/stamps \
-	TARGETS_DIR=$(LP_BUILD)/targets SCAN_DIR=$(LP_BUILD)/scan_shift RESET_X_DIR=$(LP_BUILD)/reset_x $(lp_settings) \
-	TARGETS_DB=$(LP_PNR_DIR)/14_finish.odb SPARE_DB=$(LP_PNR_DIR)/14_finish.odb \
-	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_lp SIGNOFF_CONFIG=signoff/ftc_deep_lp.toml CELL_POWER="$(LP_CELL_POWER)" \
-	$(foreach file,14_finish.odb 6_scan_swap.odb,-o $(LP_PNR_DIR)/$(file)) $(1)
 
 $(eval $(call patched_source,lp,$(LP_PATCHES)))
 
+# The repaired copy, its synthesis and the release's folder. Its functional
+# constraints bound one more crossing, which RELEASE selects.
+HANDSHAKE_BUILD := $(abspath $(BUILD))/handshake
+HANDSHAKE_PNR_DIR := $(HANDSHAKE_BUILD)/pnr
+HANDSHAKE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/handshake/design.json'))['files']))" 2> /dev/null)
+HANDSHAKE_PATCHES := $(LP_PATCHES) eco/handshake/rtl.patch eco/handshake/tb.patch eco/handshake/mutant_proofs.patch
+# The targets check holds the standard cells' share of the sign-off's power
+# to 10% below release 3.2's 29.92 mW.
+LP_CELL_POWER = CELL_POWER_LIMIT=26.9 CELL_POWER_REPORT=$(abspath $(BUILD))/signoff/ftc_deep_lp/report.json PENDING_FILE=signoff/pending
+lp_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(HANDSHAKE_PNR_DIR) STAMPS=$(BUILD)/handshake/stamps \
+	TARGETS_DIR=$(HANDSHAKE_BUILD)/targets SCAN_DIR=$(HANDSHAKE_BUILD)/scan_shift RESET_X_DIR=$(HANDSHAKE_BUILD)/reset_x \
+	RTL_FILES="$(HANDSHAKE_RTL_FILES)" $(LP_FLOW) CLOCK_SLEW_TREE=1 RELEASE=4.0 SYNTH_DIR=$(HANDSHAKE_BUILD)/synth ECO_BASE=none \
+	TARGETS_DB=$(HANDSHAKE_PNR_DIR)/14_finish.odb SPARE_DB=$(HANDSHAKE_PNR_DIR)/14_finish.odb \
+	SPARE_CLUSTERS=$(LP_PNR_DIR)/reports/spare_clusters.tsv \
+	SIGNOFF_DIR=$(abspath $(BUILD))/signoff/ftc_deep_lp SIGNOFF_CONFIG=signoff/ftc_deep_lp.toml CELL_POWER="$(LP_CELL_POWER)" \
+	$(foreach file,14_finish.odb 6_scan_swap.odb,-o $(HANDSHAKE_PNR_DIR)/$(file)) $(1)
+
+$(eval $(call patched_source,handshake,$(HANDSHAKE_PATCHES)))
+
 ifndef ECO_BASE
-.PHONY: lp lp-base lp-picture lp-power lp-mutant-proofs signoff-lp
+.PHONY: lp lp-base lp-start handshake-synth lp-picture lp-power lp-mutant-proofs signoff-lp
 lp-base: lp-source
 	$(call lp_base_make,final)
 
@@ -960,10 +976,54 @@ lp-base: lp-source
 lp-base-%: lp-source
 	$(call lp_base_make,$*)
 
-$(eval $(call spare_stages,lp_spares,lp-base,$(LP_PNR_DIR),$(LP_BASE),SPARE_TIE_PER_CELL=1))
+$(eval $(call spare_stages,lp_spares,lp-base,$(LP_PNR_DIR),$(LP_BASE)))
+
+# The ECO's start, with its final DEF, which the frozen check reads.
+lp-start: $(LP_PNR_DIR)/14_finish.odb
+
+handshake-synth: handshake-source
+	$(call lp_make,synth)
+
+$(HANDSHAKE_BUILD)/synth/ftc.v: handshake-synth
+
+# ECO STAGES
+# The stages of release 1.1 on the start, with the endpoints of the repairs.
+# The patch stage moves the one register that changes its clock gate to a
+# leaf of the new gate's tree, and the finish stage keeps the spares marked.
+HANDSHAKE_SCRIPTS := flow/eco/common.tcl flow/eco/netlist.tcl flow/eco/cones.tcl scripts/scan_chain.tcl $(FLOW_COMMON) $(BACK_INPUTS)
+HANDSHAKE_FLOW := $(LP_FLOW) RELEASE=4.0 ECO_REUSE=1 ECO_ROUTED_REPAIR=1
+handshake_layout = $(call layout,$(1),$(2),PNR_DIR=$(HANDSHAKE_PNR_DIR) NETLIST=$(HANDSHAKE_BUILD)/synth/ftc.v \
+	ECO_BASE=$(LP_PNR_DIR) ECO_ENDPOINTS=eco/handshake/endpoints.txt $(HANDSHAKE_FLOW) $(3))
+
+$(STAMPS)/handshake_patch: $(HANDSHAKE_BUILD)/synth/ftc.v lp-start FORCE
+	$(call stamp,$@,$(HANDSHAKE_BUILD)/synth/ftc.v eco/handshake/endpoints.txt $(LP_PNR_DIR)/14_finish.odb $(LP_PNR_DIR)/chains.txt \
+		flow/eco/patch.tcl $(HANDSHAKE_SCRIPTS),$(HANDSHAKE_FLOW))
+
+$(HANDSHAKE_PNR_DIR)/eco_1_patch.odb: $(STAMPS)/handshake_patch
+	@mkdir -p $(HANDSHAKE_PNR_DIR)/logs
+	$(call handshake_layout,flow/eco/patch.tcl,$(HANDSHAKE_PNR_DIR)/logs/eco_1_patch.log) > /dev/null
+
+$(STAMPS)/handshake_route: $(HANDSHAKE_PNR_DIR)/eco_1_patch.odb FORCE
+	$(call stamp,$@,$< flow/eco/route.tcl $(HANDSHAKE_SCRIPTS),$(HANDSHAKE_FLOW))
+
+$(HANDSHAKE_PNR_DIR)/13_detail_route.odb: $(STAMPS)/handshake_route
+	$(call handshake_layout,flow/eco/route.tcl,$(HANDSHAKE_PNR_DIR)/logs/13_detail_route.log) > /dev/null
+
+$(STAMPS)/handshake_finish: $(HANDSHAKE_PNR_DIR)/13_detail_route.odb FORCE
+	$(call stamp,$@,$< flow/finish.tcl $(FLOW_COMMON) $(BACK_INPUTS),$(HANDSHAKE_FLOW))
+
+$(HANDSHAKE_PNR_DIR)/14_finish.odb: $(STAMPS)/handshake_finish
+	$(call handshake_layout,flow/finish.tcl,$(HANDSHAKE_PNR_DIR)/logs/14_finish.log,FINISH_DONT_TOUCH_PREFIX=$(SPARES_PREFIX)) > /dev/null
+
+$(STAMPS)/handshake_report: $(HANDSHAKE_PNR_DIR)/14_finish.odb FORCE
+	$(call stamp,$@,$< $(LP_PNR_DIR)/pin_order.csv $(LP_PNR_DIR)/6_scan_swap.odb flow/eco/report.tcl $(HANDSHAKE_SCRIPTS),$(HANDSHAKE_FLOW))
+
+$(HANDSHAKE_PNR_DIR)/reports/eco.txt: $(STAMPS)/handshake_report
+	$(call handshake_layout,flow/eco/report.tcl,$(HANDSHAKE_PNR_DIR)/logs/eco_report.log) > /dev/null
+	@sed -n '1,10p' $@
 
 # The layout of release 4.0 to GDS.
-lp: $(LP_PNR_DIR)/14_finish.odb
+lp: $(HANDSHAKE_PNR_DIR)/reports/eco.txt
 	$(call lp_make,final)
 
 # Any 1.0 target on release 4.0, as make lp-TARGET (lp-views).
@@ -971,13 +1031,13 @@ lp-%: lp
 	$(call lp_make,$*)
 
 # The mutant proofs of release 3.0's survivors on release 4.0's RTL.
-lp-mutant-proofs: lp-source
-	$(BUILD)/lp/src/tests/cases/mutants/run.sh $(LP_BUILD)/mutant_proofs
+lp-mutant-proofs: handshake-source
+	$(BUILD)/handshake/src/tests/cases/mutants/run.sh $(HANDSHAKE_BUILD)/mutant_proofs
 
 # A PNG of the routed release 4.0 layout for the run records.
 lp-picture: lp
 	@mkdir -p $(abspath $(BUILD))/picture
-	BUFFER_MACRO=$(DEEP_MACRO) $(call draw,$(LP_PNR_DIR)/final.def,routed_4_0)
+	BUFFER_MACRO=$(DEEP_MACRO) $(call draw,$(HANDSHAKE_PNR_DIR)/final.def,routed_4_0)
 
 # The workload power of releases 3.2 and 4.0 by unit and class, with the
 # macros' clock edges and accesses, from each one's sign-off. A sign-off
@@ -992,7 +1052,7 @@ lp-power:
 
 # Release 4.0's sign-off and the own checks on its layout, with the spare
 # report, and the power split against release 3.2's sign-off, which it
-# follows. Its frozen check reads release 3.2's final DEF.
+# follows. Its frozen check reads the ECO's start.
 signoff-lp: lp metal signoff-metal
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ftc_deep_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -96,7 +96,7 @@ step "release 1.1 patches apply" make eco-source
 step "release 2.0 patches apply" make grade-source
 step "release 3.0 patches apply" make deep-source
 step "release 3.2 patches apply" make metal-source
-step "release 4.0 patches apply" make lp-source
+step "release 4.0 patches apply" make lp-source handshake-source
 mkdir -p build/ci
 function_checks=lock,design,bench,coverage,mutants
 niceness=5 start build/ci/function.log \
