@@ -38,6 +38,20 @@ proc port_net {name} {
         fail "no port $name in the layout"
     }
     set net [$bterm getNet]
+    # With reuse on, the logic reads the last net of the chain of single
+    # buffers behind the port, hold buffers included.
+    if {$::eco(reuse)} {
+        set head $net
+        while 1 {
+            set loads [sinks_of $net]
+            if {[llength $loads] != 1 || ![string match *dbITerm* [lindex $loads 0]] || ![is_buffer [[lindex $loads 0] getInst]]} break
+            set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
+        if {$net eq $head} {
+            lappend ::direct_ports $name
+        }
+        return $net
+    }
     set loads [sinks_of $net]
     if {[llength $loads] == 1 && [string match *dbITerm* [lindex $loads 0]] &&
         [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -220,7 +234,7 @@ proc layout_key {net} {
 # Every signal net of the layout as it stands before the edit, by its key.
 proc index_layout_nets {} {
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
         set key [layout_key $net]
         if {![info exists ::layout_by_key($key)]} {
             set ::layout_by_key($key) $net
