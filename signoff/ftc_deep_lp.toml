@@ -499,13 +499,6 @@ except = [
     "rebuffer3134",
     "rebuffer3136",
     "rebuffer3137",
-    "rebuffer3163",
-    "rebuffer3165",
-    "rebuffer3167",
-    "rebuffer3169",
-    "rebuffer3171",
-    "rebuffer3173",
-    "rebuffer3175",
     "rebuffer3312",
     "rebuffer3316",
     "rebuffer4",
