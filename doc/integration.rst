@@ -488,19 +488,20 @@ Release 4.0 is release 3.2's function with three repairs in the reset
 handshakes, in a new layout that takes less power: each buffer macro's read
 and write clocks are gated to the cycles in which that macro is accessed,
 and the dictionary's lane data registers are clocked only on valid slots.
-The repairs show only around resets (Azogues-FTC interface, section Release
-4.0). A driver sees no transfer in flight after a ring reset, and reads 0
-from the snapshot registers once ``STATUS.core_in_reset`` reads 1. The outline, pins and pin order are release
-3.2's, and the LEF and ``pin_order.csv`` from ``make lp-views`` are
+The repairs come into that layout as an ECO and show only around resets
+(Azogues-FTC interface, section Release 4.0). A driver sees no transfer in
+flight after a ring reset, and reads 0 from the snapshot registers once
+``STATUS.core_in_reset`` reads 1. The outline, pins and pin order are
+release 3.2's, and the LEF and ``pin_order.csv`` from ``make lp-views`` are
 byte-equal to release 3.2's. Every mask changes. The views are under
-``build/lp/pnr``.
+``build/handshake/pnr``.
 
 Release 4.0 is a drop-in for release 3.2 by LEF, pins and function, but not
 by clock arrival. Its clock trees are new, so each domain's mean register
 arrival moves, and the chip balances its clocks to release 4.0's figures
 below, not to release 3.2's. Both columns come from the project's clock
 arrival report on each release's sign-off parasitics (runs ``r33`` and
-``r46``).
+``r49``).
 
 .. list-table::
    :header-rows: 1
@@ -511,40 +512,40 @@ arrival report on each release's sign-off parasitics (runs ``r33`` and
      - Difference (ps)
    * - ``cclk`` at SS
      - 257.4
-     - 257.1
-     - -0.3
+     - 260.3
+     - +2.9
    * - ``cclk`` at TT
      - 190.6
-     - 191.4
-     - +0.8
+     - 194.0
+     - +3.4
    * - ``cclk`` at FF
      - 153.9
-     - 154.9
-     - +1.0
+     - 157.2
+     - +3.3
    * - ``fclk`` at SS
      - 257.1
-     - 257.0
-     - -0.1
+     - 259.5
+     - +2.4
    * - ``fclk`` at TT
      - 191.7
-     - 191.9
-     - +0.2
+     - 192.0
+     - +0.3
    * - ``fclk`` at FF
      - 154.9
-     - 155.5
-     - +0.6
+     - 154.0
+     - -0.9
    * - ``rclk`` at SS
      - 252.1
-     - 250.6
-     - -1.5
+     - 266.5
+     - +14.4
    * - ``rclk`` at TT
      - 186.7
-     - 185.4
-     - -1.3
+     - 195.6
+     - +8.9
    * - ``rclk`` at FF
      - 149.3
-     - 148.2
-     - -1.1
+     - 155.0
+     - +5.7
 
 The interface windows of release 4.0, in the form of the section Interface
 windows, are:
@@ -555,26 +556,27 @@ windows, are:
    * - Interface
      - Window of the neighbour's clock
    * - ingress bus (in)
-     - -15.0 to +219.5 ps
+     - -14.8 to +240.8 ps
    * - ``egr_ready`` (in)
-     - -55.3 to +31.6 ps
+     - -64.5 to +23.8 ps
    * - egress outputs
-     - -63.0 to +31.4 ps
+     - -104.5 to +25.5 ps
    * - ring inputs
-     - -10.5 to +5,041.0 ps
+     - -14.6 to +4,976.2 ps
    * - ring outputs
-     - -5,706.3 to +47.9 ps
+     - -5,713.8 to +48.6 ps
 
 ``ID`` reads 0x46544302 in both releases, so software cannot tell 4.0 from
 3.2. The saving of the macros' clocks is an estimate from their typical
 view, which charges a disabled clock edge as much as an access. The
-workload takes 90.29 mW in release 4.0 against 97.82 mW in release 3.2,
+workload takes 89.95 mW in release 4.0 against 97.82 mW in release 3.2,
 above the goal of 75.0 mW, which stays open (README, Status).
 
-Every mean lies within 1.5 ps of release 3.2's. A ring neighbour still
-balanced to release 3.2 is then at most 1.1 ps late at FF against release
-4.0's ring window, which starts at -10.5 ps, so its hold still holds, but
-the windows assume the chip's clocks at release 4.0's means.
+The ``rclk`` mean is 14.4 ps later than release 3.2's at SS and 5.7 ps
+later at FF. A ring neighbour still balanced to release 3.2 is then
+5.7 ps early at FF against release 4.0's ring window, which starts at
+-14.6 ps, so its hold still holds, but the windows assume the chip's
+clocks at release 4.0's means.
 
 Build commands
 --------------

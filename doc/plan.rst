@@ -1141,7 +1141,8 @@ Power recovery after release 3.2
 
 Release 4.0 is release 3.2's function in a new layout of release 3.2's
 outline, ports and pin order. Its RTL is the 3.2 copy with
-``lp/rtl.patch``. The configuration ``ftc_deep_lp`` includes release 3.0's
+``lp/rtl.patch`` and the reset handshake repairs of ``eco/handshake/``,
+which come in as an ECO (section Reset handshake repairs in release 4.0). The configuration ``ftc_deep_lp`` includes release 3.0's
 limits and adds the goal of 75.0 mW on the workload, and the targets check
 holds the standard cells to 26.9 mW, 10% below release 3.2.
 
@@ -1199,12 +1200,13 @@ and 19.6 um2 against release 3.2's 9,187.9 um2. The targets check counts a
 starting utilization of 53.2%, inside the band that release 3.0's 53.09%
 leaves below 53.5% (review W3).
 
-Release 4.0 takes 89.93 mW, 60.54 mW in the macros and 29.40 mW in the
-standard cells (run ``r39``). The layout with the reset handshake repairs
-below takes 90.29 mW and 29.76 mW (run ``r46``). Both the goal and the
-standard-cell target stay in ``signoff/pending``: the macros alone take 60.5 mW by their typical
-view, and the standard cells' clock tree, wide pipeline registers and
-compare logic run in most cycles at link rate.
+The layout of run ``r39`` takes 89.93 mW, 60.54 mW in the macros and
+29.40 mW in the standard cells. Release 4.0 is that layout with the reset
+handshake repairs below brought in as an ECO, and takes 89.95 mW and
+29.42 mW (run ``r48``). Both the goal and the standard-cell target stay in
+``signoff/pending``: the macros alone take 60.5 mW by their typical view,
+and the standard cells' clock tree, wide pipeline registers and compare
+logic run in most cycles at link rate.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1250,14 +1252,43 @@ and the README lists which of them carry each fault.
   in the previous cycle, and a clear that it blocks waits one cycle.
 - Constraints. The held command and settings crossing also ends at
   ``u_counters.settings_wanted``. The functional constraints add it when
-  ``RELEASE`` is 4.0, so the flow, the hand-off views and the sign-off of
+  ``RELEASE`` is 4.0, so the ECO, the hand-off views and the sign-off of
   release 4.0 bound it at 750 ps, and the crossing report lists it.
 
-The repaired RTL is laid out anew with the same settings (run ``r46``). Its
-spare placement joins all inputs of a spare to one tie, because a spare
-split between two ties left end-of-line violations between the tie routes
-on M2. Each domain's mean register arrival lies within 1.5 ps of release
-3.2's.
+The repairs come into the routed database of run ``r39`` as an ECO, so
+that release 4.0 goes on from its best layout. A new layout of the repaired
+RTL (run ``r46``) took 0.36 mW more, with the dictionary, whose RTL did not
+change, 0.37 mW up: a change of 171 cells moved every placement, tree and
+repair of the block, and its hold buffers and SLVT cells grew with them.
+The ECO keeps every cell of that layout in place.
+
+- The power patch alone is built as before, its spare stage included, and
+  rebuilds run ``r39``'s database. It is the ECO's start, built without
+  ``RELEASE``, whose constraint only bounds a path that the start already
+  times as a synchronous one.
+- The repairs are patches in ``eco/handshake/``, applied to a copy and
+  synthesized with ``RELEASE`` at 4.0. The ECO stages of release 1.1 copy
+  the fan-in cones of the changed registers and gates that
+  ``eco/handshake/endpoints.txt`` lists into the start: the core's command
+  gate, acknowledge, settings and snapshot gate, the node's toggle, status
+  gate, snapshot flag and read data, and both pointers' registers. A copied
+  cone takes every net of the start whose logic matches gate for gate, so
+  that unchanged logic is not doubled. The gates left without a load are
+  removed.
+- The snapshot flag changes its clock gate, so it moves to the nearest
+  leaf of the status gate's tree, in its own domain and chain.
+- The snapshot registers keep the reset term in their data inputs. Their
+  gate no longer opens in reset, so the term never acts, and the sign-off's
+  equivalence proves them through the gate's enable.
+- The two new registers are stitched into chains of their own domains.
+- After the route, the added cells are repaired once more on extracted
+  wires with every cell of the start held, because placement estimates
+  read the block's paths about 100 ps slower than their wires.
+
+The ECO adds 598 cells and removes 508. The two new registers and their
+clock load take about 4 uW that the start does not have, and the copied
+pointer cones take more than the cones that they replace, because their
+synthesis restructured the pointer logic (run ``r48``).
 
 Scan
 ----

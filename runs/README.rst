@@ -450,6 +450,36 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r48_lp_handshake_eco``
+     - ``493276e``
+     - release 4.0's repairs as an ECO on ``r39``'s layout, sign-off in the checkout; fails on 19 ring inputs read ahead of their buffers
+     - 16.5
+     - 0.0
+     - 6.2
+     - 0
+     - 0
+     - 60,359
+     - 8,602
+   * - ``r49_lp_handshake_signoff``
+     - ``2c3eed2``
+     - the ECO with the ports read behind their buffers, sign-off and own checks in the checkout; open on the power goal alone
+     - +19.9
+     - 0.0
+     - +9.3
+     - 0
+     - 0
+     - 60,349
+     - 8,602
+   * - ``r50_ci_handshake``
+     - ``@CICOMMIT@``, fresh clone
+     - CI: 15 passed in @CITIME@ s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -461,7 +491,7 @@ and ``r23_mutant_proofs_3_0`` the proofs for four of them on the 1.0, 1.1,
 repeated, under ``ftc_1200``, those of ``r21``, which ``r24`` repeated,
 under ``ftc_deep``, those of ``r26``, which ``r29`` repeated, under
 ``ftc_deep_spares``, and those of ``r32``, which ``r33`` repeated, under
-``ftc_deep_metal``, and those of ``r46`` under ``ftc_deep_lp``. In ``r15`` the setup and hold figures are those of the
+``ftc_deep_metal``, and those of ``r49`` under ``ftc_deep_lp``. In ``r15`` the setup and hold figures are those of the
 sign-off's timing checks alone, at 833 ps.
 
 Release 1.1 targets
@@ -504,21 +534,28 @@ Open items
 These items stay open after release 4.0. Only the first two stand in
 ``signoff/pending``.
 
-- Release 4.0's power goal: 90.29 mW on the workload against 75.0 mW in
-  the layout with the reset repairs (``r46_lp_repairs_signoff``), 89.93 mW
-  at best before them (``r39_lp_attempt_2``, the best of ``r38`` to
-  ``r40``). Every beat is
-  written into and read from all eight macros, so with their clocks gated
-  to their accesses the macros still take 39.2 mW on their clock pins and
-  60.5 mW with the adder (``r35_power_split_3_2``, design review W6).
-- Release 4.0's standard-cell power: 29.76 mW against 26.9 mW (``r46``),
+- Release 4.0's power goal: 89.95 mW on the workload against 75.0 mW, with
+  the reset repairs brought in as an ECO on the layout of
+  ``r39_lp_attempt_2`` (89.93 mW, the best of ``r38`` to ``r40``) in
+  ``r49_lp_handshake_signoff``. A new layout of the repaired RTL took 90.29
+  mW (``r46_lp_repairs_signoff``). Every beat is written into and read
+  from all eight macros, so with their clocks gated to their accesses the
+  macros still take 39.2 mW on their clock pins and 60.5 mW with the adder
+  (``r35_power_split_3_2``, design review W6).
+- Release 4.0's standard-cell power: 29.42 mW against 26.9 mW (``r49``),
   29.40 mW before the reset repairs. The three attempts moved it by -0.44,
-  -0.09 and +0.31 mW, and the new layout of the repaired RTL by +0.36 mW,
-  0.37 mW of it in the dictionary, whose RTL did not change. The clock tree (4.6 mW),
-  the wide pipeline registers, which load in most cycles at link rate, and
-  the dictionary's compare logic (6.3 mW) set it, and holding the lane
-  fields at the banks that do not use them needs more area than the 53%
-  band leaves (review W3).
+  -0.09 and +0.31 mW. The new layout of the repaired RTL moved it by +0.36
+  mW, 0.37 mW of it in the dictionary, whose RTL did not change, and the
+  ECO by +0.017 mW: about 0.004 mW for the repairs' two new registers and
+  their clock load, and the rest for the pointer logic that the ECO
+  copies, which its synthesis restructured and which takes more than the
+  start's (``r48_lp_handshake_eco``). A hand edit of the start's pointer
+  logic was not tried, and even the new registers alone keep release 4.0
+  above ``r39``'s figures. The clock tree (4.7 mW), the wide pipeline
+  registers, which load in most cycles at link rate, and the dictionary's
+  compare logic (6.3 mW) set it, and holding the lane fields at the banks
+  that do not use them needs more area than the 53% band leaves (review
+  W3).
 - Release 4.0's power figures rest on the macros' typical view, which
   charges a gated-off clock edge as much as an access, so the macros'
   share and its saving are estimates. The accumulator slice
@@ -541,6 +578,14 @@ These items stay open after release 4.0. Only the first two stand in
   completed, did not reproduce it: the core took the node's apply in every
   case that it ran. Run ``r30``'s own case was not run again, so the text
   stands unconfirmed.
+- Release 4.0's ECO. The patch stage's new failures (a register marked
+  reclock whose gate does not change, a new gate's leaf in another
+  domain) and the route stage's failure on a cell of the start moved by
+  the repair on extracted wires were not seen to fail on a bad input, and
+  the stage's bad cases of release 1.1 run on release 1.1 alone. The cone
+  check and the sign-off's ``equiv`` judge the copied logic. The snapshot
+  registers keep a reset term in their data inputs that never acts,
+  because their gate no longer opens in reset.
 - Release 4.0's new tests. The re-alignment test sets the pointers by
   traffic from reset and cannot see them, and before the repair it failed
   at one offset of its sweep only. The four-state runs with the resets
