@@ -1288,7 +1288,7 @@ The ECO keeps every cell of that layout in place.
 The ECO adds 598 cells and removes 508. The two new registers and their
 clock load take about 4 uW that the start does not have, and the copied
 pointer cones take more than the cones that they replace, because their
-synthesis restructured the pointer logic (run ``r48``).
+synthesis restructured the pointer logic (runs ``r48`` and ``r49``).
 
 Scan
 ----

@@ -400,15 +400,12 @@ proc nearest_net {nets point} {
     return $best
 }
 
-set scan_en_nets [tree_nets [[$block findBTerm scan_en] getNet] SE]
-set stitched {}
-foreach register $new_registers {
-    set name [$register getName]
-    set point [centre_of $register]
-    set gate [netlist_clock_root [netlist_net [plain $name] CLK]]
-    set root [$block findInst $gate]
+# The leaf of a gate's tree nearest to a point, and the domains of the
+# registers on a leaf.
+proc gate_leaf {gate name point} {
+    set root [[ord::get_db_block] findInst $gate]
     if {$root eq "NULL"} {
-        fail "new register $name is clocked by $gate, which the layout does not have"
+        fail "$name is clocked by $gate, which the layout does not have"
     }
     set output ""
     foreach iterm [$root getITerms] {
@@ -420,17 +417,30 @@ foreach register $new_registers {
     if {![llength $leaves]} {
         fail "the tree of $gate has no register leaf for $name"
     }
-    set leaf [nearest_net $leaves $point]
-    [$register findITerm CLK] connect $leaf
-    [$register findITerm SE] connect [nearest_net $scan_en_nets $point]
+    return [nearest_net $leaves $point]
+}
+
+proc leaf_domains {leaf} {
     set clocks {}
     foreach iterm [$leaf getITerms] {
         set peer [plain [[$iterm getInst] getName]]
-        if {[dict exists $domain $peer]} {
-            lappend clocks [dict get $domain $peer]
+        if {[dict exists $::domain $peer]} {
+            lappend clocks [dict get $::domain $peer]
         }
     }
-    set clocks [lsort -unique $clocks]
+    return [lsort -unique $clocks]
+}
+
+set scan_en_nets [tree_nets [[$block findBTerm scan_en] getNet] SE]
+set stitched {}
+foreach register $new_registers {
+    set name [$register getName]
+    set point [centre_of $register]
+    set gate [netlist_clock_root [netlist_net [plain $name] CLK]]
+    set leaf [gate_leaf $gate $name $point]
+    [$register findITerm CLK] connect $leaf
+    [$register findITerm SE] connect [nearest_net $scan_en_nets $point]
+    set clocks [leaf_domains $leaf]
     if {[llength $clocks] != 1} {
         fail "the clock leaf [$leaf getName] of $name has domains {$clocks}"
     }
@@ -443,30 +453,10 @@ foreach register $new_registers {
 foreach entry $reclocked {
     lassign $entry register gate was
     set name [$register getName]
-    set root [$block findInst $gate]
-    if {$root eq "NULL"} {
-        fail "$name is clocked by $gate in the patched netlist, which the layout does not have"
-    }
-    set output ""
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output [$iterm getNet]
-        }
-    }
-    set leaves [tree_nets $output CLK]
-    if {![llength $leaves]} {
-        fail "the tree of $gate has no register leaf for $name"
-    }
-    set leaf [nearest_net $leaves [centre_of $register]]
-    set clocks {}
-    foreach iterm [$leaf getITerms] {
-        set peer [plain [[$iterm getInst] getName]]
-        if {[dict exists $domain $peer]} {
-            lappend clocks [dict get $domain $peer]
-        }
-    }
-    if {[lsort -unique $clocks] ne [list [dict get $domain [plain $name]]]} {
-        fail "the clock leaf [$leaf getName] of $name has domains {[lsort -unique $clocks]}"
+    set leaf [gate_leaf $gate $name [centre_of $register]]
+    set clocks [leaf_domains $leaf]
+    if {$clocks ne [list [dict get $domain [plain $name]]]} {
+        fail "the clock leaf [$leaf getName] of $name has domains {$clocks}"
     }
     set clock_pin [$register findITerm CLK]
     $clock_pin disconnect
