@@ -471,8 +471,8 @@ RTL rest on the working copy of that time and say so.
      - 60,349
      - 8,602
    * - ``r50_ci_handshake``
-     - ``@CICOMMIT@``, fresh clone
-     - CI: 15 passed in @CITIME@ s
+     - ``6cfb8f3``, fresh clone
+     - CI: 15 passed in 578 s
      -
      -
      -
