@@ -94,6 +94,9 @@ proc copy_net {net} {
     if {$::eco(reuse) && ![is_flop_master $master] && ![string match ICG* $master] &&
         ![[[ord::get_db] findMaster $master] isBlock]} {
         set same [layout_net_like $net]
+        if {$same eq ""} {
+            set same [layout_net_in_place $inst $pin]
+        }
         if {$same ne ""} {
             set ::copied($net) $same
             incr ::reused_nets
@@ -249,6 +252,36 @@ proc layout_net_like {net} {
         return $::layout_by_key($key)
     }
     return ""
+}
+
+# A gate that the layout keeps under its own name, with the same function and
+# inputs whose logic matches the patched netlist's as the layout now stands,
+# lends its output. This finds a gate of the start whose input an earlier
+# endpoint has moved, which the index of the unedited layout cannot.
+proc layout_net_in_place {inst pin} {
+    set kept [[ord::get_db_block] findInst [escaped $inst]]
+    if {$kept eq "NULL"} {
+        return ""
+    }
+    set function [cell_function [[$kept getMaster] getName]]
+    if {$function ne [cell_function $::netlist_master($inst)]} {
+        return ""
+    }
+    set inputs {}
+    foreach iterm [$kept getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    set text "$function $pin"
+    foreach {input net} [lsort -stride 2 -index 0 $inputs] {
+        append text " $input=[expr {$net eq "NULL" ? "open" : [layout_key $net]}]"
+    }
+    set output [$kept findITerm $pin]
+    if {[intern_key $text] != [netlist_key [netlist_net $inst $pin]] || $output eq "NULL"} {
+        return ""
+    }
+    return [$output getNet]
 }
 
 # A new register is made as its scan twin, with its D cone queued as a further

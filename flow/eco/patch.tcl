@@ -131,15 +131,26 @@ if {[llength $moved_gates]} {
 
 # ENDPOINTS
 # Each endpoint is a register (D), a clock gate (ENA), a pin of an instance or
-# an output port of the patched netlist.
+# an output port of the patched netlist, or a pin that only the layout has,
+# with the net of the patched netlist that it takes.
 set sinks {}
 set channel [open $eco(endpoints)]
 while {[gets $channel line] >= 0} {
-    set name [lindex [split [string trim [lindex [split $line #] 0]]] 0]
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    set name [lindex $words 0]
     if {$name eq ""} continue
     if {[string first / $name] > 0} {
         set inst [file dirname $name]
         set pin [file tail $name]
+        if {[llength $words] == 2} {
+            # A pin that only the layout has takes the named net.
+            set net [lindex $words 1]
+            if {![info exists ::netlist_driver($net)]} {
+                fail "endpoint $name: no net $net in the patched netlist"
+            }
+            lappend sinks [list pin $inst $pin $net]
+            continue
+        }
         if {![info exists ::netlist_master($inst)]} {
             fail "endpoint $name: no instance $inst in the patched netlist"
         }
