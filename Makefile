@@ -932,9 +932,10 @@ endif
 # brought in as an ECO. The whole flow builds the base layout of the power
 # patch with release 3.0's settings under build/lp/base, and the spare
 # stages of release 3.1 put spares into it under build/lp/pnr. That layout
-# is the ECO's start: the repaired copy under build/handshake/src is
-# synthesized, and the ECO stages of release 1.1 copy the changed cones into
-# it under build/handshake/pnr, which is the release.
+# is the ECO's start. The gate-level form of the repairs in
+# eco/handshake/gates.tcl is applied to the start's synthesized netlist, and
+# the ECO stages of release 1.1 bring the changed logic into the start under
+# build/handshake/pnr, which is the release.
 LP_BUILD := $(abspath $(BUILD))/lp
 LP_BASE := $(LP_BUILD)/base
 LP_PNR_DIR := $(LP_BUILD)/pnr
@@ -948,12 +949,12 @@ lp_base_make = $(MAKE) --no-print-directory -j1 PNR_DIR=$(LP_BASE)/pnr STAMPS=$(
 
 $(eval $(call patched_source,lp,$(LP_PATCHES)))
 
-# The repaired copy, its synthesis and the release's folder. Its functional
-# constraints bound one more crossing, which RELEASE selects.
+# The repaired copy, the patched netlist and the release's folder. Its
+# functional constraints bound one more crossing, which RELEASE selects.
 HANDSHAKE_BUILD := $(abspath $(BUILD))/handshake
 HANDSHAKE_PNR_DIR := $(HANDSHAKE_BUILD)/pnr
 HANDSHAKE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/handshake/design.json'))['files']))" 2> /dev/null)
-HANDSHAKE_PATCHES := $(LP_PATCHES) eco/handshake/rtl.patch eco/handshake/tb.patch eco/handshake/mutant_proofs.patch
+HANDSHAKE_PATCHES := $(LP_PATCHES) eco/handshake/rtl.patch eco/handshake/tb.patch
 # The targets check holds the standard cells' share of the sign-off's power
 # to 10% below release 3.2's 29.92 mW.
 LP_CELL_POWER = CELL_POWER_LIMIT=26.9 CELL_POWER_REPORT=$(abspath $(BUILD))/signoff/ftc_deep_lp/report.json PENDING_FILE=signoff/pending
@@ -981,10 +982,20 @@ $(eval $(call spare_stages,lp_spares,lp-base,$(LP_PNR_DIR),$(LP_BASE)))
 # The ECO's start, with its final DEF, which the frozen check reads.
 lp-start: $(LP_PNR_DIR)/14_finish.odb
 
+# The repaired copy's own synthesis, which the ECO does not read.
 handshake-synth: handshake-source
 	$(call lp_make,synth)
 
-$(HANDSHAKE_BUILD)/synth/ftc.v: handshake-synth
+# PATCHED NETLIST
+# The start's synthesized netlist with the repairs' gates, and the ECO's
+# endpoints: each pin that the patch moves and each new register.
+HANDSHAKE_NETLIST := $(HANDSHAKE_BUILD)/netlist
+$(STAMPS)/handshake_netlist: lp-start FORCE
+	$(call stamp,$@,$(LP_BASE)/synth/ftc.v eco/handshake/gates.tcl flow/eco/netlist_edit.tcl,)
+
+$(HANDSHAKE_NETLIST)/ftc.v: $(STAMPS)/handshake_netlist
+	@mkdir -p $(HANDSHAKE_NETLIST)
+	tclsh flow/eco/netlist_edit.tcl $(LP_BASE)/synth/ftc.v eco/handshake/gates.tcl $@ $(HANDSHAKE_NETLIST)/endpoints.txt
 
 # ECO STAGES
 # The stages of release 1.1 on the start, with the endpoints of the repairs.
@@ -992,11 +1003,11 @@ $(HANDSHAKE_BUILD)/synth/ftc.v: handshake-synth
 # leaf of the new gate's tree, and the finish stage keeps the spares marked.
 HANDSHAKE_SCRIPTS := flow/eco/common.tcl flow/eco/netlist.tcl flow/eco/cones.tcl scripts/scan_chain.tcl $(FLOW_COMMON) $(BACK_INPUTS)
 HANDSHAKE_FLOW := $(LP_FLOW) RELEASE=4.0 ECO_REUSE=1 ECO_ROUTED_REPAIR=1
-handshake_layout = $(call layout,$(1),$(2),PNR_DIR=$(HANDSHAKE_PNR_DIR) NETLIST=$(HANDSHAKE_BUILD)/synth/ftc.v \
-	ECO_BASE=$(LP_PNR_DIR) ECO_ENDPOINTS=eco/handshake/endpoints.txt $(HANDSHAKE_FLOW) $(3))
+handshake_layout = $(call layout,$(1),$(2),PNR_DIR=$(HANDSHAKE_PNR_DIR) NETLIST=$(HANDSHAKE_NETLIST)/ftc.v \
+	ECO_BASE=$(LP_PNR_DIR) ECO_ENDPOINTS=$(HANDSHAKE_NETLIST)/endpoints.txt $(HANDSHAKE_FLOW) $(3))
 
-$(STAMPS)/handshake_patch: $(HANDSHAKE_BUILD)/synth/ftc.v lp-start FORCE
-	$(call stamp,$@,$(HANDSHAKE_BUILD)/synth/ftc.v eco/handshake/endpoints.txt $(LP_PNR_DIR)/14_finish.odb $(LP_PNR_DIR)/chains.txt \
+$(STAMPS)/handshake_patch: $(HANDSHAKE_NETLIST)/ftc.v lp-start FORCE
+	$(call stamp,$@,$(HANDSHAKE_NETLIST)/ftc.v $(HANDSHAKE_NETLIST)/endpoints.txt $(LP_PNR_DIR)/14_finish.odb $(LP_PNR_DIR)/chains.txt \
 		flow/eco/patch.tcl $(HANDSHAKE_SCRIPTS),$(HANDSHAKE_FLOW))
 
 $(HANDSHAKE_PNR_DIR)/eco_1_patch.odb: $(STAMPS)/handshake_patch

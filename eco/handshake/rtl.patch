@@ -90,7 +90,7 @@ diff -ruN a/rtl/ftc_ingress.sv b/rtl/ftc_ingress.sv
    logic       clearing;
    logic       step;
    logic       step_down;
-@@ -115,11 +117,13 @@
+@@ -115,11 +117,18 @@
    // known pointers in a four-state simulation. The reader has seen the hold
    // by then and starts nothing, and whichever side leaves hold last steps
    // its pointer to the other's.
@@ -105,16 +105,20 @@ diff -ruN a/rtl/ftc_ingress.sv b/rtl/ftc_ingress.sv
 +  // that the reader's synchronized copy moves by one count per cycle even
 +  // when fclk runs faster than cclk.
 +  assign step = writer_hold & reader_halted_sync & ~pointers_equal & ~step_wait & ~clear_wanted;
++
++  // The change of the last cycle was a step unless it was a clear. A clear
++  // needs reset and the reader's hold, which reset_age[0] and writer_halted
++  // show one cycle late, and a step needs one of them low.
++  assign stepped = step_wait & ~(reset_age[0] & writer_halted);
  
    // A pointer left behind the reader's by a clear steps up, else down.
    assign step_down = (wr - rd_binary) <= 6'd32;
-@@ -167,7 +171,8 @@
+@@ -167,7 +176,7 @@
      in_valid <= ing_valid & ~rst;
      room <= (wr_next - rd_binary) < 6'd31;
      wr_gray <= wr_next ^ (wr_next >> 1);
 -    step_wait <= step;
 +    step_wait <= step | clearing;
-+    stepped <= step;
      writer_halted <= reader_hold_sync;
  
      // The hold is raised once the reader has seen the end of the previous
@@ -129,7 +133,7 @@ diff -ruN a/rtl/ftc_reader.sv b/rtl/ftc_reader.sv
    logic       waiting;
    logic       more_beats;
    logic       start;
-@@ -59,13 +60,14 @@
+@@ -59,15 +60,21 @@
    // known pointers in a four-state simulation. The writer has seen the hold
    // by then and accepts nothing, and whichever side leaves hold last steps
    // its pointer to the other's.
@@ -146,14 +150,20 @@ diff -ruN a/rtl/ftc_reader.sv b/rtl/ftc_reader.sv
 +  // when cclk runs faster than fclk.
    assign step = reader_hold & writer_halted_sync & ~writer_hold_sync & waiting & ~step_wait;
  
++  // The change of the last cycle was a step unless it was a clear. A clear
++  // needs the writer's hold, which reader_halted shows one cycle late, and a
++  // step needs it low.
++  assign stepped = step_wait & ~reader_halted;
++
    // READ STAGE
-@@ -132,7 +134,8 @@
+   // This gate also clocks the macros' read side, so a stall holds the beat
+   // on the macro outputs.
+@@ -132,7 +139,7 @@
  
    always_ff @(posedge control_clk) begin
      rd_gray <= rd_next ^ (rd_next >> 1);
 -    step_wait <= step;
 +    step_wait <= step | clearing;
-+    stepped <= step;
      reader_halted <= writer_hold_sync;
  
      // The hold is raised once the writer has seen the end of the previous
