@@ -1248,8 +1248,12 @@ and the README lists which of them carry each fault.
   also opens on a written command.
 - Re-alignment. A clear to 0 counts as a pointer change under rule 3 of
   section Buffer handshake and resets, so neither a step nor a clear
-  follows a change in the next cycle. One flop at each end records a step
-  in the previous cycle, and a clear that it blocks waits one cycle.
+  follows a change in the next cycle. A clear waits one cycle after a step.
+  Each end tells a step from a clear in the previous cycle by registers it
+  already has: a clear needs the other side's hold, which ``writer_halted``
+  and ``reader_halted`` show one cycle late, and the writer's clear also
+  needs reset, which ``reset_age[0]`` shows one cycle late. So the repair
+  adds no register.
 - Constraints. The held command and settings crossing also ends at
   ``u_counters.settings_wanted``. The functional constraints add it when
   ``RELEASE`` is 4.0, so the ECO, the hand-off views and the sign-off of
@@ -1266,29 +1270,33 @@ The ECO keeps every cell of that layout in place.
   rebuilds run ``r39``'s database. It is the ECO's start, built without
   ``RELEASE``, whose constraint only bounds a path that the start already
   times as a synchronous one.
-- The repairs are patches in ``eco/handshake/``, applied to a copy and
-  synthesized with ``RELEASE`` at 4.0. The ECO stages of release 1.1 copy
-  the fan-in cones of the changed registers and gates that
-  ``eco/handshake/endpoints.txt`` lists into the start: the core's command
-  gate, acknowledge, settings and snapshot gate, the node's toggle, status
-  gate, snapshot flag and read data, and both pointers' registers. A copied
-  cone takes every net of the start whose logic matches gate for gate, so
-  that unchanged logic is not doubled. The gates left without a load are
+- The RTL repairs are patches in ``eco/handshake/``, applied to a copy for
+  the function checks. Their gate-level form, ``eco/handshake/gates.tcl``,
+  is applied to the start's synthesized netlist: 16 gates, and 26 pins of
+  the start's gates moved to them, each where the start has the one signal
+  that a repair changes (the clear condition of each pointer, the command
+  bits where the core reads them, the gate enables, the node's toggle and
+  read mask). The result is the ECO's netlist, which the sign-off's
+  equivalence checks hold against both the RTL and the final netlist.
+- The ECO stages of release 1.1 bring each moved pin's new logic into the
+  start and take every other net from the start's own cells. The start's
+  layout merged one gate of the writer's hold term with the gate after it,
+  so that gate's pin is moved too. The old data gate of the snapshot flag
+  and an inverter pair on the clear condition are left without a load and
   removed.
 - The snapshot flag changes its clock gate, so it moves to the nearest
   leaf of the status gate's tree, in its own domain and chain.
 - The snapshot registers keep the reset term in their data inputs. Their
   gate no longer opens in reset, so the term never acts, and the sign-off's
   equivalence proves them through the gate's enable.
-- The two new registers are stitched into chains of their own domains.
 - After the route, the added cells are repaired once more on extracted
-  wires with every cell of the start held, because placement estimates
-  read the block's paths about 100 ps slower than their wires.
+  wires with every cell of the start held.
 
-The ECO adds 598 cells and removes 508. The two new registers and their
-clock load take about 4 uW that the start does not have, and the copied
-pointer cones take more than the cones that they replace, because their
-synthesis restructured the pointer logic (runs ``r48`` and ``r49``).
+The ECO adds 17 cells and removes 3, and release 4.0 takes 89.932 mW on the
+workload, 29.396 mW in the standard cells, against 89.934 and 29.399 mW for
+the start (run ``r51``). The snapshot registers and their tree no longer
+clock in reset, which saves 4.8 uW, the start's cells around the moved pins
+and wires take 2.1 uW more, and the added gates switch only around resets.
 
 Scan
 ----

@@ -480,6 +480,16 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r51_lp_gate_patch``
+     - ``b11f826``
+     - release 4.0's repairs as a gate-level patch of ``r39``'s netlist with derived step flags; ``equiv``, ``rtl``, bench and power groups only, slack from the ECO report
+     - +18.0
+     - 0.0
+     - +2.8
+     - 0
+     - 0
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -534,28 +544,22 @@ Open items
 These items stay open after release 4.0. Only the first two stand in
 ``signoff/pending``.
 
-- Release 4.0's power goal: 89.95 mW on the workload against 75.0 mW, with
-  the reset repairs brought in as an ECO on the layout of
-  ``r39_lp_attempt_2`` (89.93 mW, the best of ``r38`` to ``r40``) in
-  ``r49_lp_handshake_signoff``. A new layout of the repaired RTL took 90.29
-  mW (``r46_lp_repairs_signoff``). Every beat is written into and read
-  from all eight macros, so with their clocks gated to their accesses the
-  macros still take 39.2 mW on their clock pins and 60.5 mW with the adder
+- Release 4.0's power goal: 89.93 mW on the workload against 75.0 mW
+  (89.932 in ``r51_lp_gate_patch``), with the reset repairs brought in as a
+  gate-level ECO on the layout of ``r39_lp_attempt_2`` (89.934 mW, the best
+  of ``r38`` to ``r40``). A new layout of the repaired RTL took 90.29 mW
+  (``r46_lp_repairs_signoff``) and the ECO of copied cones 89.95 mW
+  (``r49_lp_handshake_signoff``). Every beat is written into and read from
+  all eight macros, so with their clocks gated to their accesses the macros
+  still take 39.2 mW on their clock pins and 60.5 mW with the adder
   (``r35_power_split_3_2``, design review W6).
-- Release 4.0's standard-cell power: 29.42 mW against 26.9 mW (``r49``),
-  29.40 mW before the reset repairs. The three attempts moved it by -0.44,
-  -0.09 and +0.31 mW. The new layout of the repaired RTL moved it by +0.36
-  mW, 0.37 mW of it in the dictionary, whose RTL did not change, and the
-  ECO by +0.017 mW: about 0.004 mW for the repairs' two new registers and
-  their clock load, and the rest for the pointer logic that the ECO
-  copies, which its synthesis restructured and which takes more than the
-  start's (``r48_lp_handshake_eco``). A hand edit of the start's pointer
-  logic was not tried, and even the new registers alone keep release 4.0
-  above ``r39``'s figures. The clock tree (4.7 mW), the wide pipeline
-  registers, which load in most cycles at link rate, and the dictionary's
-  compare logic (6.3 mW) set it, and holding the lane fields at the banks
-  that do not use them needs more area than the 53% band leaves (review
-  W3).
+- Release 4.0's standard-cell power: 29.40 mW against 26.9 mW (29.396 in
+  ``r51``), 29.399 mW before the reset repairs. The three attempts moved
+  it by -0.44, -0.09 and +0.31 mW. The clock tree (4.7 mW), the wide
+  pipeline registers, which load in most cycles at link rate, and the
+  dictionary's compare logic (6.3 mW) set it, and holding the lane fields
+  at the banks that do not use them needs more area than the 53% band
+  leaves (review W3).
 - Release 4.0's power figures rest on the macros' typical view, which
   charges a gated-off clock edge as much as an access, so the macros'
   share and its saving are estimates. The accumulator slice
@@ -580,10 +584,14 @@ These items stay open after release 4.0. Only the first two stand in
   stands unconfirmed.
 - Release 4.0's ECO. The patch stage's new failures (a register marked
   reclock whose gate does not change, a new gate's leaf in another
-  domain) and the route stage's failure on a cell of the start moved by
-  the repair on extracted wires were not seen to fail on a bad input, and
-  the stage's bad cases of release 1.1 run on release 1.1 alone. The cone
-  check and the sign-off's ``equiv`` judge the copied logic. The snapshot
+  domain, a layout pin whose net the patched netlist lacks), the route
+  stage's failure on a cell of the start moved by the repair on extracted
+  wires, and the netlist edit script's failures (a missing cell, pin or
+  driver, a name shared by a cell and a net) were not seen to fail on a bad
+  input, and the stage's bad cases of release 1.1 run on release 1.1 alone.
+  The cone check and the sign-off's ``equiv`` and ``rtl`` judge the patched
+  logic. The copied cones of ``r49`` (``eco/handshake/endpoints.txt``) run
+  at commit ``6cfb8f3`` and are outside the build. The snapshot
   registers keep a reset term in their data inputs that never acts,
   because their gate no longer opens in reset.
 - Release 4.0's new tests. The re-alignment test sets the pointers by
