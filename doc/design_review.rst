@@ -680,7 +680,7 @@ Reset handshake repairs (release 4.0)
      - the bench's sweep of the ``cclk`` fall from -20 to +16 ns around the
        first edge with the toggle at 0 and 1, and the F4 cases changed to
        expect no leftover, both failing on the RTL before the fix (run
-       ``r45``), and the sign-off of release 4.0 (run ``r49``)
+       ``r45``), and the sign-off of release 4.0 (run ``r52``)
    * - H2
      - The buffer is full with the read pointer at 16 and the write pointer
        at 47. ``fclk_rst_n`` is low for 40 cycles and ``cclk_rst_n`` falls
@@ -717,4 +717,4 @@ Reset handshake repairs (release 4.0)
      - low
      - Release 4.0's functional constraints add it to that crossing, so it
        is bounded at 750 ps without latencies and has no hold check.
-     - the crossing report of release 4.0 (run ``r49``)
+     - the crossing report of release 4.0 (run ``r52``)

@@ -490,6 +490,26 @@ RTL rest on the working copy of that time and say so.
      - 0
      -
      -
+   * - ``r52_lp_gate_patch_signoff``
+     - ``b11f826``
+     - the gate-level ECO, sign-off and own checks in the checkout; fails on the mutant score (25 of 30) and is open on the power goal
+     - +25.4
+     - 0.0
+     - +9.4
+     - 0
+     - 0
+     - 60,273
+     - 8,595
+   * - ``r53_ci_gate_patch``
+     - ``f735d56``, fresh clone
+     - CI: 15 passed in 539 s, release 4.0's mutant score open
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -598,11 +618,13 @@ These items stay open after release 4.0. Only the first two stand in
   traffic from reset and cannot see them, and before the repair it failed
   at one offset of its sweep only. The four-state runs with the resets
   released in five orders (``r45``) are not part of ``make``, whose
-  ``reset-x`` check reads the control outputs alone. The mutants 6 and 102
-  of the repaired RTL survive with no test that sees them and no proof. The
-  proofs of the earlier survivors pass on the repaired copy, 16 jobs, after
-  release 4.0's harness patch added the new step flag to the ingress proof
-  (``r46``).
+  ``reset-x`` check reads the control outputs alone. The draw of the
+  repaired RTL with derived step flags leaves mutants 6, 13, 16, 23 and 27
+  alive, 25 of 30 caught against 85% (``r52``, listed in
+  ``signoff/pending``), with no test that sees them and no proof; 16 shows
+  only with flits refused while both sides are in reset. The proofs of the
+  earlier survivors passed on the repaired copy with its step registers,
+  16 jobs (``r46``), and were not run on the derived flags.
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
   overlaps a core reset, which the interface leaves free. In the 3.2 copy
