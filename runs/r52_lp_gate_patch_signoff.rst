@@ -69,7 +69,12 @@ Figures
      - 60,349, 50,524
      - 60,273, 50,358
 
-Insertion at SS 312.5 ps (``sclk``, latest register), skew 24.9 ps in
+Own checks: the scan shift through 16 chains, the four-state reset on the
+RTL and the netlist, the targets (every target but the standard cells'
+power, which is pending), the spare report, the port windows, the unit and
+crossing slacks and the clock slews passed after their bad cases failed.
+Clock slew at SS is at most 54.9 ps at a clock pin and 52.8 ps at a tree
+pin. Insertion at SS 312.5 ps (``sclk``, latest register), skew 24.9 ps in
 ``func`` and 52.7 ps in ``shift``, static IR drop 1.34%, and hold buffers
 by cause (um2): crossing 4.6, macro pin 36.9, scan path 127.0, other
 103.3. The hold buffers are the start's, since the ECO added none.
