@@ -501,7 +501,7 @@ by clock arrival. Its clock trees are new, so each domain's mean register
 arrival moves, and the chip balances its clocks to release 4.0's figures
 below, not to release 3.2's. Both columns come from the project's clock
 arrival report on each release's sign-off parasitics (runs ``r33`` and
-``r49``).
+``r52``).
 
 .. list-table::
    :header-rows: 1
@@ -512,40 +512,40 @@ arrival report on each release's sign-off parasitics (runs ``r33`` and
      - Difference (ps)
    * - ``cclk`` at SS
      - 257.4
-     - 260.3
-     - +2.9
+     - 260.2
+     - +2.8
    * - ``cclk`` at TT
      - 190.6
-     - 194.0
-     - +3.4
+     - 193.9
+     - +3.3
    * - ``cclk`` at FF
      - 153.9
-     - 157.2
-     - +3.3
+     - 157.1
+     - +3.2
    * - ``fclk`` at SS
      - 257.1
-     - 259.5
-     - +2.4
+     - 259.4
+     - +2.3
    * - ``fclk`` at TT
      - 191.7
-     - 192.0
-     - +0.3
+     - 191.9
+     - +0.2
    * - ``fclk`` at FF
      - 154.9
      - 154.0
      - -0.9
    * - ``rclk`` at SS
      - 252.1
-     - 266.5
-     - +14.4
+     - 265.7
+     - +13.6
    * - ``rclk`` at TT
      - 186.7
-     - 195.6
-     - +8.9
+     - 195.0
+     - +8.3
    * - ``rclk`` at FF
      - 149.3
-     - 155.0
-     - +5.7
+     - 154.6
+     - +5.3
 
 The interface windows of release 4.0, in the form of the section Interface
 windows, are:
@@ -556,26 +556,26 @@ windows, are:
    * - Interface
      - Window of the neighbour's clock
    * - ingress bus (in)
-     - -14.8 to +240.8 ps
+     - -14.7 to +241.3 ps
    * - ``egr_ready`` (in)
-     - -64.5 to +23.8 ps
+     - -63.4 to +24.6 ps
    * - egress outputs
-     - -104.5 to +25.5 ps
+     - -105.1 to +25.9 ps
    * - ring inputs
-     - -14.6 to +4,976.2 ps
+     - -15.9 to +5,054.5 ps
    * - ring outputs
-     - -5,713.8 to +48.6 ps
+     - -5,725.0 to +48.3 ps
 
 ``ID`` reads 0x46544302 in both releases, so software cannot tell 4.0 from
 3.2. The saving of the macros' clocks is an estimate from their typical
 view, which charges a disabled clock edge as much as an access. The
-workload takes 89.95 mW in release 4.0 against 97.82 mW in release 3.2,
+workload takes 89.93 mW in release 4.0 against 97.82 mW in release 3.2,
 above the goal of 75.0 mW, which stays open (README, Status).
 
-The ``rclk`` mean is 14.4 ps later than release 3.2's at SS and 5.7 ps
+The ``rclk`` mean is 13.6 ps later than release 3.2's at SS and 5.3 ps
 later at FF. A ring neighbour still balanced to release 3.2 is then
-5.7 ps early at FF against release 4.0's ring window, which starts at
--14.6 ps, so its hold still holds, but the windows assume the chip's
+5.3 ps early at FF against release 4.0's ring window, which starts at
+-15.9 ps, so its hold still holds, but the windows assume the chip's
 clocks at release 4.0's means.
 
 Build commands
