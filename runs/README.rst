@@ -624,7 +624,10 @@ These items stay open after release 4.0. Only the first two stand in
   ``signoff/pending``), with no test that sees them and no proof; 16 shows
   only with flits refused while both sides are in reset. The proofs of the
   earlier survivors passed on the repaired copy with its step registers,
-  16 jobs (``r46``), and were not run on the derived flags.
+  16 jobs (``r46``). On the derived flags, ``make lp-mutant-proofs`` was
+  started after ``r52`` and had passed 8 of its jobs and bad cases, the
+  ingress job and its bad case among them, when these notes were written;
+  the rest had not ended.
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
   overlaps a core reset, which the interface leaves free. In the 3.2 copy
