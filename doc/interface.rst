@@ -782,9 +782,16 @@ Re-alignment
 
 A side that re-aligns after a reset changes its pointer at most every
 second cycle, a clear to 0 included, so the other side samples every value.
-In release 3.2 a side in reset can clear its pointer on a stale view of the
-other side's hold and step it in the next cycle. The bounds of the section
-Release 3.0 hold as written.
+When the front end is reset while the reader still holds after a core
+reset, the write pointer stays cleared until the writer's reset ends. The
+writer's first step then comes at the fifth rising edge of ``fclk`` after
+``fclk_rst_n`` rises, and the others follow at every second edge. With the
+read pointer n counts from 0 the shorter way round (n at least 1) and no
+other reset meanwhile, a beat 0 that arrives at or before the (2n + 5)-th
+rising edge of ``fclk`` after the rise is refused. In release 3.2 a side in
+reset can clear its pointer on a stale view of the other side's hold and
+step it in the next cycle. The bounds of the section Release 3.0 hold as
+written.
 
 .. list-table::
    :header-rows: 1

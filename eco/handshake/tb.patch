@@ -17,7 +17,135 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        active_case = "";
        finish_run();
      endtask
-@@ -3586,6 +3588,7 @@
+@@ -3539,6 +3541,127 @@
+       active_case = "";
+     endtask
+ 
++    // A beat 0 during the writer's steps after it cleared its pointer in a
++    // front-end reset while the reader held after a core reset. The first
++    // step comes at the fifth fclk edge after fclk_rst_n rises, one every
++    // second edge after it, so a beat 0 on edge 2n + 5 is refused, with n
++    // steps to make. The core reset is placed so that the first cclk edge
++    // after the writer's step n - 1 falls in the given fifth of a cclk
++    // period, and fclk resets of 40 to 47 cycles give both parities of the
++    // writer's clear.
++    task automatic step_refusal_case(int length, int phase, inout int pointer);
++      int steps = pointer <= POINTER_RANGE / 2 ? pointer : POINTER_RANGE - pointer;
++      realtime cclk_edge;
++      realtime fclk_edge;
++      realtime edge_after;
++      realtime step_edge;
++      realtime offset;
++      realtime probe_edge;
++      SentFlit probe;
++      int from;
++      active_case = $sformatf("D3 refusal, pointers at %0d, fclk reset of %0d cycles, phase %0d", pointer, length, phase);
++      ready_mode = READY_ALWAYS;
++      traffic_on = 1'b0;
++      wait_traffic_idle();
++      wait_traced(3000.0);
++      while (ring_queue.size() > 0) @(negedge rclk);
++
++      // core reset placed for the phase
++      @(posedge cclk);
++      cclk_edge = $realtime;
++      @(posedge fclk);
++      fclk_edge = $realtime;
++      do begin
++        @(negedge fclk);
++        edge_after = fclk_edge + ($floor(($realtime + 40.0 * cclk_period - fclk_edge) / fclk_period) + 1.0) * fclk_period;
++        step_edge = edge_after + real'(length + 2 * steps + 2) * fclk_period;
++        offset = cclk_edge + ($floor((step_edge - cclk_edge) / cclk_period) + 1.0) * cclk_period - step_edge;
++      end while (offset < real'(phase) * cclk_period / 5.0 || offset >= real'(phase + 1) * cclk_period / 5.0);
++
++      // core reset, then the front end while the reader holds
++      from = sent.size();
++      assert_reset(CCLK);
++      #(40.0 * cclk_period);
++      release_reset(CCLK);
++      @(posedge fclk);
++      if ($realtime < edge_after - 0.001 || $realtime > edge_after + 0.001)
++        fail("D3 refusal setup", $sformatf("first fclk edge after the core reset at %0.3f ns, expected at %0.3f ns", $realtime, edge_after));
++      #(0.3 * fclk_period);
++      assert_reset(FCLK);
++      #(real'(length) * fclk_period);
++      release_reset(FCLK);
++
++      // beat 0 on edge 2n + 5
++      probe_edge = edge_after + real'(length + 2 * steps + 5) * fclk_period;
++      probe = make_item(CONTENT_RANDOM);
++      probe.not_before = probe_edge - fclk_period / 2.0;
++      send_directed(probe);
++      while (probe.beat_time[0] == 0.0 && !failed) @(negedge fclk);
++      if (probe.beat_time[0] < probe_edge - 0.001 || probe.beat_time[0] > probe_edge + 0.001)
++        fail("D3 refusal setup", $sformatf("beat 0 at %0.3f ns, expected on the fclk edge at %0.3f ns", probe.beat_time[0], probe_edge));
++      wait_traffic_idle();
++      send_at_bound(1'b1, 1'b0);
++      wait_traffic_idle();
++      wait_traced(3000.0);
++      if (failed) return;
++      if (probe.state == TRACED)
++        fail("D3 refusal", $sformatf("the beat 0 at %0.3f ns, on fclk edge %0d after fclk_rst_n rose, was accepted while the writer had %0d steps to make and could end them at edge %0d at the earliest",
++                                     probe.beat_time[0], 2 * steps + 5, steps, 2 * steps + 3));
++      if (failed) return;
++      if (probe.state != TRACED) $display("%s: beat 0 on edge %0d refused, first cclk edge %0.3f ns after the writer's step %0d", active_case, 2 * steps + 5, offset, steps - 1);
++      for (int i = from; i < sent.size(); i++)
++        if (sent[i].state == TRACED) pointer = (pointer + 1) % POINTER_RANGE;
++      active_case = "";
++    endtask
++
++    // Flits that move both pointers on to the given count.
++    task automatic step_pointers(int target, inout int pointer);
++      int count = (target - pointer + POINTER_RANGE) % POINTER_RANGE;
++      int from = sent.size();
++      for (int i = 0; i < count; i++) begin
++        SentFlit item = make_item(CONTENT_RANDOM);
++        item.gap = 2;
++        if (i == 0) item.not_before = service_bound(1'b1, 1'b0);
++        send_directed(item);
++      end
++      wait_traffic_idle();
++      wait_traced(3000.0);
++      for (int i = from; i < sent.size(); i++)
++        if (sent[i].state != TRACED) fail("D3 refusal setup", $sformatf("flit %0d of those that set the pointers was not traced", i - from));
++      pointer = target;
++    endtask
++
++    // The pointers stay between 24 and 40, so that the writer has at least
++    // 24 steps to make and the reader's wait for its settings ends first.
++    task automatic step_refusal_cases();
++      int pointer = 0;
++      int cases = 0;
++      active_case = "D3 refusal setup";
++      ready_mode = READY_ALWAYS;
++      traffic_on = 1'b0;
++      wait_traffic_idle();
++      wait_traced(3000.0);
++      while (ring_queue.size() > 0) @(negedge rclk);
++
++      // both pointers to zero
++      @(posedge fclk);
++      #(0.3 * fclk_period);
++      assert_reset(FCLK);
++      assert_reset(CCLK);
++      #(60.0);
++      release_reset(CCLK);
++      release_reset(FCLK);
++
++      for (int length = 40; length < 48 && !failed; length++)
++        for (int phase = 0; phase < 5 && !failed; phase++) begin
++          if (pointer < 24 || pointer > 40) step_pointers(24, pointer);
++          if (!failed) step_refusal_case(length, phase, pointer);
++          cases++;
++        end
++      if (!failed) $display("D3 refusal: a beat 0 on fclk edge 2n + 5 was refused in %0d cases", cases);
++      active_case = "";
++    endtask
++
+     // TEST: FCLK RESET
+     task automatic test_reset_fclk();
+       set_code_weights(10, 2);
+@@ -3586,6 +3709,7 @@
        if (selected("s4")) s4_fclk_waiting();
        for (int round = 0; round < 4 && selected("alone"); round++) reset_alone(FCLK, round);
        for (int round = 0; round < 6 && selected("e2"); round++) e2_abandoned_after_reset(round);
@@ -25,7 +153,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        traffic_on = 1'b1;
        wait_cycles(CCLK, 500);
        active_case = "";
-@@ -3683,6 +3686,7 @@
+@@ -3683,6 +3807,7 @@
        if (selected("e1")) e1_second_core_reset();
        for (int round = 0; round < 4 && selected("e4"); round++) e4_command_in_flight(round);
        for (int round = 0; round < 4 && selected("unapplied"); round++) core_reset_unapplied(round);
@@ -33,7 +161,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        traffic_on = 1'b1;
        wait_cycles(CCLK, 500);
        active_case = "";
-@@ -3777,11 +3781,12 @@
+@@ -3777,11 +3902,12 @@
      endtask
  
      // F4: A COMMAND BEHIND A RING RESET
@@ -51,7 +179,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
      function automatic void busy_cleared(realtime sample);
        command_outstanding = 1'b0;
        foreach (pending[p]) if (pending[p].taken == 0.0) pending[p].taken = sample;
-@@ -3875,15 +3880,11 @@
+@@ -3875,15 +4001,11 @@
      // apply takes, since a transfer needs at least two edges for its
      // acknowledge to return. STATUS is read on every edge after them.
      //
@@ -72,7 +200,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
      task automatic leftover_case(bit own, int cycle, int length, bit core, realtime core_offset, bit [1:0] command,
                                   output bit leftover);
        string transfer = own ? "own apply" : "software transfer";
-@@ -3911,6 +3912,8 @@
+@@ -3911,6 +4033,8 @@
        realtime rise_again;
        string reads;
        string verdict;
@@ -81,7 +209,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        leftover = 1'b0;
        active_case = $sformatf("F4 ring reset in cycle %0d of the %s, %0d cycles%s, %s written behind it", cycle, transfer, length, with_core, written);
        target.enable = 6'(random_range(0, 62));
-@@ -3975,6 +3978,7 @@
+@@ -3975,6 +4099,7 @@
        if (state != PERFORMED || at < ring_entry.service - 0.25 * rclk_period || at > ring_entry.service + 0.25 * rclk_period)
          fail("F4 setup", "the STATUS read after the ring reset was not performed at its fourth edge");
        leftover = data[STATUS_BUSY];
@@ -89,7 +217,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        ring_wait(words[1], data, state, command_sample);
        if (state != PERFORMED) fail("F4 setup", "the command after the ring reset was not performed");
        if (core) wait (core_entry != null && core_entry.risen);
-@@ -4001,28 +4005,34 @@
+@@ -4001,28 +4126,34 @@
        end
  
        // FIRST EDGE AFTER THE RESET
@@ -133,7 +261,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        if (failed) return;
        if (falls == 0) busy_cleared(sample[0]);
  
-@@ -4040,7 +4050,11 @@
+@@ -4040,7 +4171,11 @@
                refused++;
          if (!snap.complete || snap.command_time != command_sample)
            fail({check, " snapshot"}, "the snapshot registers could not be read after busy fell");
@@ -146,7 +274,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
            fail({check, " snapshot"}, $sformatf("the snapshot registers read 0 after busy fell at %0.3f ns, so the snapshot command written at %0.3f ns was lost",
                                          last_fall, command_sample));
        end
-@@ -4050,16 +4064,10 @@
+@@ -4050,16 +4185,10 @@
        end
        if (failed) return;
  
@@ -165,7 +293,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        $display("%s: busy reads %s, %s", active_case, reads, verdict);
        active_case = "";
      endtask
-@@ -4069,7 +4077,6 @@
+@@ -4069,7 +4198,6 @@
        int software;
        int own;
        realtime core_offsets[3] = '{5.0, 9.0, 13.0};
@@ -173,7 +301,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        gap_low = 0;
        gap_high = 1;
        inner_gap_percent = 0;
-@@ -4091,10 +4098,8 @@
+@@ -4091,10 +4219,8 @@
                for (int o = 0; o < (core == 1 ? 3 : 1) && !failed; o++) begin
                  bit leftover;
                  leftover_case(kind == 1, cycle, 8 + extra, core == 1, core_offsets[o], 2'(1 + (cycle + extra + o) % 3), leftover);
@@ -185,7 +313,7 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
        active_case = "";
      endtask
  
-@@ -4106,6 +4111,380 @@
+@@ -4106,6 +4232,380 @@
        finish_run();
      endtask
  
@@ -566,7 +694,15 @@ diff -ruN a/tb/ftc_tb.sv b/tb/ftc_tb.sv
      // TEST: ALL RESETS
      task automatic test_reset_all();
        bit [2:0] pairs[3] = '{3'b011, 3'b110, 3'b101};
-@@ -4315,6 +4694,9 @@
+@@ -4169,6 +4669,7 @@
+         wait_cycles(CCLK, random_range(100, 300));
+       end
+       foreach (d3_counts[c]) if (selected("d3")) d3_writer_reset_in_hold(d3_counts[c], c);
++      if (selected("steps")) step_refusal_cases();
+       active_case = "";
+       finish_run();
+     endtask
+@@ -4315,6 +4816,9 @@
        "reset_rclk": bench.test_reset_rclk();
        "reset_all": bench.test_reset_all();
        "leftover_command": bench.test_leftover_command();
