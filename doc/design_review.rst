@@ -620,7 +620,10 @@ Power recovery (release 4.0)
        changes the macro's accesses. The draw runs on the 4.0 RTL before
        the layout.
      - the mutants of the 4.0 copy, 27 of 30 and 18 of 20 with no survivor
-       in the gating (run ``r36``), and in the sign-off (run ``r41``)
+       in the gating (run ``r36``), and in the sign-off (run ``r41``). The
+       draw of the repaired copy (run ``r54``) leaves mutant 13, which holds
+       macro 0's read enable at 1, and its proofs show that no port sees
+       the extra reads
    * - W5
      - Release 4.0 builds new trees, so each domain's mean register arrival
        moves. A ring neighbour balanced to release 3.2, whose window starts
@@ -680,7 +683,7 @@ Reset handshake repairs (release 4.0)
      - the bench's sweep of the ``cclk`` fall from -20 to +16 ns around the
        first edge with the toggle at 0 and 1, and the F4 cases changed to
        expect no leftover, both failing on the RTL before the fix (run
-       ``r45``), and the sign-off of release 4.0 (run ``r52``)
+       ``r45``), and the sign-off of release 4.0 (run ``r54``)
    * - H2
      - The buffer is full with the read pointer at 16 and the write pointer
        at 47. ``fclk_rst_n`` is low for 40 cycles and ``cclk_rst_n`` falls
@@ -717,4 +720,4 @@ Reset handshake repairs (release 4.0)
      - low
      - Release 4.0's functional constraints add it to that crossing, so it
        is bounded at 750 ps without latencies and has no hold check.
-     - the crossing report of release 4.0 (run ``r52``)
+     - the crossing report of release 4.0 (run ``r54``)

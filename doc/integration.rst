@@ -501,7 +501,7 @@ by clock arrival. Its clock trees are new, so each domain's mean register
 arrival moves, and the chip balances its clocks to release 4.0's figures
 below, not to release 3.2's. Both columns come from the project's clock
 arrival report on each release's sign-off parasitics (runs ``r33`` and
-``r52``).
+``r54``).
 
 .. list-table::
    :header-rows: 1

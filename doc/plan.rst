@@ -1203,7 +1203,7 @@ leaves below 53.5% (review W3).
 The layout of run ``r39`` takes 89.93 mW, 60.54 mW in the macros and
 29.40 mW in the standard cells. Release 4.0 is that layout with the reset
 handshake repairs below brought in as an ECO, and takes 89.93 mW and
-29.40 mW (run ``r52``). Both the goal and the standard-cell target stay in
+29.40 mW (run ``r54``). Both the goal and the standard-cell target stay in
 ``signoff/pending``: the macros alone take 60.5 mW by their typical view,
 and the standard cells' clock tree, wide pipeline registers and compare
 logic run in most cycles at link rate.

@@ -510,6 +510,16 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r54_lp_step_test_signoff``
+     - ``2758d6a``
+     - a test of the writer's first step after a front-end reset behind a core reset, the mutant proofs on the derived flags, sign-off and own checks in the checkout; open on the power goal alone
+     - +25.4
+     - 0.0
+     - +9.4
+     - 0
+     - 0
+     - 60,273
+     - 8,595
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -619,15 +629,19 @@ These items stay open after release 4.0. Only the first two stand in
   at one offset of its sweep only. The four-state runs with the resets
   released in five orders (``r45``) are not part of ``make``, whose
   ``reset-x`` check reads the control outputs alone. The draw of the
-  repaired RTL with derived step flags leaves mutants 6, 13, 16, 23 and 27
-  alive, 25 of 30 caught against 85% (``r52``, listed in
-  ``signoff/pending``), with no test that sees them and no proof; 16 shows
-  only with flits refused while both sides are in reset. The proofs of the
-  earlier survivors passed on the repaired copy with its step registers,
-  16 jobs (``r46``). On the derived flags, ``make lp-mutant-proofs`` was
-  started after ``r52`` and had passed 8 of its jobs and bad cases, the
-  ingress job and its bad case among them, when these notes were written;
-  the rest had not ended.
+  repaired RTL with derived step flags catches 26 of 30 (``r54``). Mutants
+  13, 23 and 27 survive and are proved to change no port, with all 16 jobs
+  of the proofs as expected on the derived flags (``r54``). Mutant 6
+  survives with no test. Mutant 16 is caught by a case that checks the edge
+  of the writer's first step, a rule that the interface specification
+  gained with it and that rests on a scratch simulation (8,270 cases, a
+  smallest margin of 0 edges) and a count of synchronizer stages, not on a
+  proof. That simulation started both copies from zeros only. Where an
+  ``fclk`` reset overlaps a ``cclk`` reset, the interface does not say
+  whether a flit refused while the writer re-aligns, more than 8 cycles
+  after ``cclk_rst_n`` rises, counts in the dropped-flit counter, since the
+  ``cclk_rst_n`` row says it does and the ``fclk_rst_n`` row that it may
+  not; the testbench leaves it free.
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
   overlaps a core reset, which the interface leaves free. In the 3.2 copy

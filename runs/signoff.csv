@@ -47,19 +47,19 @@ ftc_deep,wire_length_um,482538
 ftc_deep_lp,bench_cycles_per_flit,4.801
 ftc_deep_lp,bench_drain_cycles_per_flit,4
 ftc_deep_lp,bench_flits_before_refusal,34
-ftc_deep_lp,cell_area_um2,8601.69
+ftc_deep_lp,cell_area_um2,8594.68
 ftc_deep_lp,core_area_um2,18788.5
 ftc_deep_lp,die_area_um2,20068.1
 ftc_deep_lp,excepted_endpoints,246
 ftc_deep_lp,exceptions,26
-ftc_deep_lp,hold_slack_ns,0.009331
+ftc_deep_lp,hold_slack_ns,0.009444
 ftc_deep_lp,max_delays_ns,2.25
 ftc_deep_lp,period_ns,0.833
-ftc_deep_lp,power_mw,89.9512
-ftc_deep_lp,setup_slack_ns,0.019916
-ftc_deep_lp,synth_cells,50524
-ftc_deep_lp,timed_endpoints,43343
-ftc_deep_lp,wire_length_um,490929
+ftc_deep_lp,power_mw,89.9317
+ftc_deep_lp,setup_slack_ns,0.025436
+ftc_deep_lp,synth_cells,50358
+ftc_deep_lp,timed_endpoints,43335
+ftc_deep_lp,wire_length_um,486259
 ftc_deep_metal,bench_cycles_per_flit,4.801
 ftc_deep_metal,bench_drain_cycles_per_flit,4
 ftc_deep_metal,bench_flits_before_refusal,34
