@@ -520,6 +520,16 @@ RTL rest on the working copy of that time and say so.
      - 0
      - 60,273
      - 8,595
+   * - ``r55_ci_step_test``
+     - ``f7a47af``, fresh clone
+     - CI: 15 passed in 534 s, release 4.0's mutant check passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
