@@ -53,9 +53,22 @@ The RTL passes all 40 cases, and the mutant misses 6 of them. The run took
 Mutant 6
 --------
 
-A second scratch simulation and an attempt at a proof looked at mutant 6,
-the ring node's reset flag read inverted, which has survived since release
-1.1. Its findings are in the runs notes' open items; no test came of it.
+Mutant 6 reads the ring node's reset flag inverted. After the first
+reset the flag's gate never opens again, so the flag reads 0 in every later
+ring reset, and neither end of the command crossing is cleared. A second
+scratch simulation of the RTL beside the edited copy, with both clocks
+running, found no difference at any port over 52 M ``cclk`` cycles and
+about 33,000 ``rclk`` resets, because the core answers a request within
+about 3 ``cclk`` cycles, before the flag can rise. Two proofs of the ring
+node and the counters under the same rules gave no verdict in 45 minutes
+each, and their bad cases failed as they must.
+
+With ``cclk`` standing still out of its reset from before a command until
+after an ``rclk`` reset, the two differ: a transfer that set the toggle
+to 1 ends at the reset in the RTL, and is left over in the mutant, so
+``STATUS.busy`` reads 0 or 1 at the fourth edge. The interface gives busy
+only while both clocks run, so a case written for this in scratch was not
+added to the testbench.
 
 Proofs of the earlier survivors
 -------------------------------
