@@ -645,8 +645,8 @@ These items stay open after release 4.0. Only the first two stand in
   survives with no test: with both clocks running a scratch simulation saw
   no port differ and two proofs gave no verdict, and it shows only when
   ``cclk`` stands still through an ``rclk`` reset with a command in flight,
-  where the interface gives no outcome (``r54``). Mutant 16 is caught by a case that checks the edge
-  of the writer's first step, a rule that the interface specification
+  where the interface gives no outcome (``r54``). Mutant 16 is caught by a
+  case that checks the edge of the writer's first step, a rule that the interface specification
   gained with it and that rests on a scratch simulation (8,270 cases, a
   smallest margin of 0 edges) and a count of synchronizer stages, not on a
   proof. That simulation started both copies from zeros only. Where an
