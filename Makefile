@@ -1033,8 +1033,9 @@ $(HANDSHAKE_PNR_DIR)/reports/eco.txt: $(STAMPS)/handshake_report
 	$(call handshake_layout,flow/eco/report.tcl,$(HANDSHAKE_PNR_DIR)/logs/eco_report.log) > /dev/null
 	@sed -n '1,10p' $@
 
-# The layout of release 4.0 to GDS.
-lp: $(HANDSHAKE_PNR_DIR)/reports/eco.txt
+# The layout of release 4.0 to GDS, with the repaired copy of the RTL and
+# testbench, which its sign-off and own checks read.
+lp: $(HANDSHAKE_PNR_DIR)/reports/eco.txt handshake-source
 	$(call lp_make,final)
 
 # Any 1.0 target on release 4.0, as make lp-TARGET (lp-views).
