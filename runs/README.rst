@@ -530,6 +530,26 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r56_release_run``
+     - ``601b49d``, fresh clone
+     - release run: ``make signoff`` of 1.0 to 4.0 from an empty build folder, 4.0 open on its power goal alone, 1.0 to 3.2 at ``r43``'s checksums
+     - +25.4
+     - 0.0
+     - +9.4
+     - 0
+     - 0
+     - 60,273
+     - 8,595
+   * - ``r57_ci_release_run``
+     - ``601b49d``, fresh clone
+     - CI beside ``r56``: 15 passed in 1,261 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
