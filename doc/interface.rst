@@ -644,9 +644,11 @@ What each reset does alone:
        The node's automatic apply then gives the core the reset values
        between two flits, and no flit is refused or lost.
 
-Resets together or overlapping add their effects. Flits are refused from
-the first fall until the last of the recoveries below has ended, and the
-first record after them has the loss bit if ``fclk_rst_n`` or
+Resets together or overlapping add their effects, and a flit refused while
+the writer re-aligns after ``fclk_rst_n`` may or may not count in the
+dropped-flit counter, whatever ``cclk`` reset overlaps. Flits are refused
+from the first fall until the last of the recoveries below has ended, and
+the first record after them has the loss bit if ``fclk_rst_n`` or
 ``cclk_rst_n`` was among them.
 
 Recovery
@@ -780,18 +782,19 @@ still reads 0.
 Re-alignment
 ~~~~~~~~~~~~
 
-A side that re-aligns after a reset changes its pointer at most every
-second cycle, a clear to 0 included, so the other side samples every value.
-When the front end is reset while the reader still holds after a core
-reset, the write pointer stays cleared until the writer's reset ends. The
-writer's first step then comes at the fifth rising edge of ``fclk`` after
-``fclk_rst_n`` rises, and the others follow at every second edge. With the
-read pointer n counts from 0 the shorter way round (n at least 1) and no
-other reset meanwhile, a beat 0 that arrives at or before the (2n + 5)-th
-rising edge of ``fclk`` after the rise is refused. In release 3.2 a side in
-reset can clear its pointer on a stale view of the other side's hold and
-step it in the next cycle. The bounds of the section Release 3.0 hold as
-written.
+A side that re-aligns after a reset changes its pointer at most every second
+cycle, a clear to 0 included, so the other side samples every value. When
+``fclk_rst_n`` falls while ``cclk_rst_n`` is high, at most 12 ``fclk``
+cycles after it rises, and no apply command is written from the fall of
+``cclk_rst_n`` until 8 ``rclk`` cycles after its rise, the write pointer
+stays cleared until the writer's reset ends. The writer's first step then
+comes at the fifth rising edge of ``fclk`` after ``fclk_rst_n`` rises, and
+the others follow at every second edge. With the read pointer n counts from
+0 the shorter way round (n at least 1) and no other reset meanwhile, a beat
+0 that arrives at or before the (2n + 5)-th rising edge of ``fclk`` after
+the rise is refused. In release 3.2 a side in reset can clear its pointer on
+a stale view of the other side's hold and step it in the next cycle. The
+bounds of the section Release 3.0 hold as written.
 
 .. list-table::
    :header-rows: 1
@@ -941,8 +944,8 @@ that re-aligns after a reset steps its pointer one count at most every second
 cycle, the shorter way round, as the plan describes under Buffer handshake
 and resets. After a reset alone the side in reset steps over the flits that
 waited, at most 31, and starts during its reset. When the front end is reset
-while the reader still holds after a core reset, the writer clears its
-pointer and the reader keeps its own, so the writer has up to 32 steps to
+while the reader still holds after a core reset, the writer can clear its
+pointer, and the reader keeps its own, so the writer has up to 32 steps to
 make once its reset has ended (for example from 0 to 32 when the buffer was
 empty at 32).
 

@@ -550,6 +550,16 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r58_realign_window``
+     - ``6f3a896``, checkout
+     - scratch simulation of release 4.0's RTL, no flow: the window of the first-step rule and the dropped-flit counter at overlapping resets, for the interface specification
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
@@ -667,14 +677,15 @@ These items stay open after release 4.0. Only the first two stand in
   ``cclk`` stands still through an ``rclk`` reset with a command in flight,
   where the interface gives no outcome (``r54``). Mutant 16 is caught by a
   case that checks the edge of the writer's first step, a rule that the interface specification
-  gained with it and that rests on a scratch simulation (8,270 cases, a
-  smallest margin of 0 edges) and a count of synchronizer stages, not on a
-  proof. That simulation started both copies from zeros only. Where an
-  ``fclk`` reset overlaps a ``cclk`` reset, the interface does not say
-  whether a flit refused while the writer re-aligns, more than 8 cycles
-  after ``cclk_rst_n`` rises, counts in the dropped-flit counter, since the
-  ``cclk_rst_n`` row says it does and the ``fclk_rst_n`` row that it may
-  not; the testbench leaves it free.
+  gained with it and that rests on scratch simulations (8,270 cases, a
+  smallest margin of 0 edges, ``r54``; 7,200 rounds, ``r58``) and a count
+  of synchronizer stages, not on a proof. The rule holds only when
+  ``fclk_rst_n`` falls at most 12 ``fclk`` cycles after ``cclk_rst_n``
+  rises and no apply command comes meanwhile, a window taken from the count
+  of stages (``r58``). The first simulation started both copies from zeros
+  only. A flit refused while the writer re-aligns may or may not count in
+  the dropped-flit counter whatever ``cclk`` reset overlaps, which the
+  testbench leaves free.
 - Mutants. Mutant 6 of the 1.1 copy survives in 1.1, 2.0, 3.0 and 3.1. It
   changes only ``STATUS.busy`` for a few ring cycles when a ring reset
   overlaps a core reset, which the interface leaves free. In the 3.2 copy
