@@ -560,6 +560,16 @@ RTL rest on the working copy of that time and say so.
      -
      -
      -
+   * - ``r59_ci_realign_window``
+     - ``9410989``, fresh clone
+     - CI: 15 passed in 940 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``r04_mutants`` records the mutant run and its survivors, and
 ``r09_mutant_proofs``, ``r14_mutant_proofs_1_1``, ``r17_mutant_proofs_2_0``
